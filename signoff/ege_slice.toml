@@ -76,11 +76,27 @@ modes = ["func", "shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# fetch addresses and IDs
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "every read starts on a 16-byte beat, so the low four address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[4]"]
+reason = "lookup reads use IDs 0 to 15 (OUTSTANDING = 16) and fills 32 to 35, so bit 4 is never set"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "only rresp[1] tells an error response from OKAY or EXOKAY, and the slice treats SLVERR and DECERR alike"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the functional flops at the floorplan and are chained after placement; the RTL leaves scan_in unread and ties scan_out low"
+reason = "scan flops replace the functional flops at the floorplan and are stitched into eight chains after global placement, with a buffer at each scan port; the RTL leaves scan_in unread and ties scan_out low"
 
 [[crossing]]
 scheme = "reset"

@@ -36,7 +36,10 @@ export SYNTH_ARGS = -noabc
 # synthesized slice (5,630 um2 of cells and taps after the scan swap, 1,966
 # um2 of SRAM): 46.2%, against 42.1% at 95.04 x 190.08 um.
 export DIE_AREA = 0 0 90.72 181.44
-export CORE_AREA = 0 0 90.72 181.44
+# The core starts one row up: pdngen drops the vias of a rail that lies on
+# the die edge (PDN-0195), which cut the lowest VSS rail off in the first
+# routed run.
+export CORE_AREA = 0 0.27 90.72 181.44
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/slice_footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_netlist.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
@@ -60,6 +63,10 @@ export HOLD_SLACK_MARGIN = 15
 # placement
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+# Routing adds slew over the estimates: 23 pins of u_decomp ended up to 21 ps
+# over the 320 ps limit at the slow corner, so repair aims 20% below it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # clock tree
@@ -67,6 +74,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # again with the tree built and repairs against that.
 export SLICE_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clusters smaller than the builder's own choice (20 sinks, 50 um): one leaf
+# ended 0.03 ps over the 60 ps clock-pin slew at typical.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_back_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_back_cts_post.tcl

@@ -25,7 +25,10 @@ add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offs
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 
-# SRAM supply rails on M4, reached from the M5 straps
+# SRAM supply rails on M4, reached from M5 straps of their own
+# With only the core straps, which stop at the halo, a staging half was fed
+# through one M5 strap and dropped 2.8% in the first routed run.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
   -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -23,11 +23,13 @@ foreach net_name {VDD VSS} first {0.144 0.336} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
 
-  # M5 straps of this net
+  # M5 straps of this net, the SRAM grids' included
   set columns {}
-  foreach sbox [$swire getWires] {
-    if {![$sbox isVia] && [$sbox getTechLayer] eq $m5 && [$sbox getDY] > [$sbox getDX]} {
-      lappend columns [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [$sbox yMin] [$sbox yMax]]
+  foreach net_swire [$net getSWires] {
+    foreach sbox [$net_swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m5 && [$sbox getDY] > [$sbox getDX]} {
+        lappend columns [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [$sbox yMin] [$sbox yMax]]
+      }
     }
   }
 
