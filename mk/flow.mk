@@ -42,10 +42,15 @@ SLICE_ABSTRACT := $(call stamp,ege_slice,abstract,flow/scripts/slice_abstract.tc
 # top stages
 TOP_SYNTH := $(call stamp,ege_top,synth,$(TOP_RTL) design.json constraints/ege_top.sdc flow/ege_top/config.mk \
   flow/scripts/top_synth_keep.tcl,$(ASAP7_DONT_USE) $(SLICE_ABSTRACT))
-TOP_FLOORPLAN := $(call stamp,ege_top,floorplan,flow/ege_top/config.mk \
+# From the floorplan on the top reads the slice's views as they are on disk,
+# routed ones once the slice is routed, and reruns when their content changes.
+SLICE_VIEW_FILES := $(addprefix $(FLOW_BUILD)/ege_slice/results/,ege_slice.lef ege_slice_grt.lef \
+  ege_slice_slow.lib ege_slice_fast.lib)
+TOP_FLOORPLAN := $(call stamp,ege_top,floorplan,flow/ege_top/config.mk $(wildcard $(SLICE_VIEW_FILES)) \
   $(addprefix flow/scripts/,top_pins.tcl scan_swap.tcl top_floorplan.tcl top_pdn.tcl top_blockages.tcl),$(TOP_SYNTH))
 TOP_PLACE := $(call stamp,ege_top,place,flow/ege_top/config.mk \
-  $(addprefix flow/scripts/,top_areas.tcl top_buffers.tcl top_settle.tcl top_repair.tcl),$(TOP_FLOORPLAN))
+  $(addprefix flow/scripts/,top_areas.tcl top_buffers.tcl top_settle.tcl top_global_place_post.tcl \
+  top_scan_stitch.tcl top_repair.tcl),$(TOP_FLOORPLAN))
 TOP_REPORT := $(call stamp,ege_top,report,flow/scripts/report_place.tcl,$(TOP_PLACE))
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place \
@@ -98,7 +103,15 @@ $(SLICE_ABSTRACT): $(SLICE_PLACE)
 	$(call orfs,ege_slice) RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl ABSTRACT_CORNER=fast CORNER=BC run
 	mkdir -p $(@D) && touch $@
 
-$(TOP_SYNTH): $(SLICE_ABSTRACT)
+# SLICE_ON_DISK=1 builds the top against the slice results as they are,
+# without bringing the slice's own stages up to date first.
+ifeq ($(SLICE_ON_DISK),1)
+TOP_SLICE_SYNTH :=
+else
+TOP_SLICE_SYNTH = $(SLICE_ABSTRACT)
+endif
+
+$(TOP_SYNTH): $(TOP_SLICE_SYNTH)
 	rm -f $(FLOW_BUILD)/ege_top/stamps/synth.*
 	$(call orfs,ege_top) do-yosys-canonicalize do-yosys do-1_synth
 	grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(FLOW_BUILD)/ege_top/reports/synth_stat.txt | tail -1

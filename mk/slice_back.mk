@@ -62,7 +62,7 @@ $(SLICE_ROUTE_REPORT): $(SLICE_FINAL)
 # Hand-off views of the routed slice, under the names that the top reads:
 # LEF, Liberty a corner per session, netlist and parasitics. The GDS is
 # 6_final.gds.
-$(SLICE_VIEWS): $(SLICE_FINAL)
+$(SLICE_VIEWS): $(SLICE_FINAL) | $(SLICE_ABSTRACT)
 	rm -f $(FLOW_BUILD)/ege_slice/stamps/views.*
 	$(call orfs,ege_slice) RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl ABSTRACT_STAGE=routed ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=views_slow run
 	$(call orfs,ege_slice) RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl ABSTRACT_STAGE=routed ABSTRACT_CORNER=typical CORNER=TC RUN_LOG_NAME_STEM=views_typical run

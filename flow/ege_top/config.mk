@@ -66,7 +66,7 @@ export TNS_END_PERCENT = 100
 # theirs (top_repair.tcl takes the place of the stock timing repair).
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_settle.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_settle.tcl
 
 # A station output that drives a slice pin one channel away ends up just over
@@ -74,6 +74,32 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_settle.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# timing corners from the floorplan on
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_RESULTS)/ege_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_RESULTS)/ege_slice_fast.lib
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# clock tree
+# The builder balances the slices' clock pins by the insertion delay that
+# their views give. The flow's repair after the tree is skipped: the hook
+# reads the SDC again with the tree built and repairs against that.
+export TOP_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SLICE_GRT_LEF = $(SLICE_RESULTS)/ege_slice_grt.lef
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_post.tcl
+
+# GDS and final report
+export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report_pre.tcl
+export SKIP_REPORT_METRICS = 1

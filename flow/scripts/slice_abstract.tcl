@@ -30,8 +30,11 @@ write_timing_model -library_name ege_slice_$::env(ABSTRACT_CORNER) -cell_name eg
 
 if {$::env(ABSTRACT_CORNER) eq "slow"} {
   # LEF
-  # Pins as placed. M1 to M5 are covered whole, and M6 everywhere but the
-  # reserved tracks (every third one from the origin), which stay open to the top.
+  # Pins as placed. M1 to M5 are covered whole. On M6 each triplet's lane and
+  # strap tracks are covered by a minimum-width rectangle each, which leaves
+  # the reserved track (every third one from the origin) open to the top at
+  # the minimum spacing. One rectangle over both tracks would be a wide shape
+  # and want 0.072 um of spacing, which closes the reserved track as well.
   set lef $::env(RESULTS_DIR)/ege_slice.lef
   write_abstract_lef $::env(OBJECTS_DIR)/ege_slice_pins.lef
   set source [open $::env(OBJECTS_DIR)/ege_slice_pins.lef]
@@ -41,15 +44,15 @@ if {$::env(ABSTRACT_CORNER) eq "slow"} {
   set die [[ord::get_db_block] getDieArea]
   set width [ord::dbu_to_microns [$die dx]]
   set height [ord::dbu_to_microns [$die dy]]
-  set cover "  OBS\n"
+  set lower "  OBS\n"
   foreach layer {M1 M2 M3 M4 M5} {
-    append cover "    LAYER $layer ;\n      RECT 0 0 $width $height ;\n"
+    append lower "    LAYER $layer ;\n      RECT 0 0 $width $height ;\n"
   }
-  append cover "    LAYER M6 ;\n"
+  set tracks "    LAYER M6 ;\n"
   for {set low 0.064} {$low + 0.096 <= $height} {set low [expr {$low + 0.192}]} {
-    append cover [format "      RECT 0 %.3f %s %.3f ;\n" $low $width [expr {$low + 0.096}]]
+    append tracks [format "      RECT 0 %.3f %s %.3f ;\n" $low $width [expr {$low + 0.032}]]
+    append tracks [format "      RECT 0 %.3f %s %.3f ;\n" [expr {$low + 0.064}] $width [expr {$low + 0.096}]]
   }
-  append cover "  END\n"
 
   set start [string first "  OBS" $text]
   set stop [expr {[string first "  END\n" $text $start] + 5}]
@@ -57,7 +60,17 @@ if {$::env(ABSTRACT_CORNER) eq "slow"} {
     set start [string first "END ege_slice" $text]
     set stop [expr {$start - 1}]
   }
+  set head [string range $text 0 [expr {$start - 1}]]
+  set tail [string range $text [expr {$stop + 1}] end]
   set output [open $lef w]
-  puts -nonewline $output "[string range $text 0 [expr {$start - 1}]]$cover[string range $text [expr {$stop + 1}] end]"
+  puts -nonewline $output "$head$lower$tracks  END\n$tail"
+  close $output
+
+  # The global router closes every M6 track under a macro's M6 obstruction,
+  # the reserved ones too. The top routes globally over a twin without it
+  # (ege_slice_grt) and takes the reserved share from a capacity adjustment.
+  set twin [string map {"MACRO ege_slice\n" "MACRO ege_slice_grt\n" "END ege_slice\n" "END ege_slice_grt\n"} "$head$lower  END\n$tail"]
+  set output [open $::env(RESULTS_DIR)/ege_slice_grt.lef w]
+  puts -nonewline $output $twin
   close $output
 }
