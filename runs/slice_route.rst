@@ -1,0 +1,69 @@
+Slice routing
+=============
+
+Run ``slice_r1`` took the placed slice of ``slice_p2`` through scan stitching,
+the clock tree, global and detailed routing, fill and GDS (``make
+slice-final`` at commit 6783340, 8 threads), and then through a sign-off run
+that stopped after its ``routing`` group. The layout is below.
+
+.. image:: img/slice_route1.png
+   :width: 300
+
+Global routing first overflowed on M6. The reserved-track blockages made the
+router write off the lane and strap tracks beside them (M6 capacity 85,004
+against 191,022 without them), so the blockages are lifted for global routing
+and put back before detailed routing. Global routing then had no overflow and
+M6 was used to 21%. Detailed routing took 2 h 35 min and 19 GB. It began with
+17,436 violations after the first pass and ended clean after 10 passes.
+
+The routed slice at each corner, from the flow's own report
+(``slice_back_report.tcl``, extracted parasitics)::
+
+    ege_slice routed, slow corner, extracted parasitics (ps)
+    func   setup WNS    -11.3  TNS      -54.5  hold WNS    27.6
+    shift  setup WNS    631.0  TNS        0.0  hold WNS    23.3
+    clock slew 81.4 at u_staging/written[86]$_SDFFE_PN0P_/CLK
+    ege_slice routed, fast corner, extracted parasitics (ps)
+    func   setup WNS     23.9  TNS        0.0  hold WNS     7.0
+    0 signal shapes on or beside a reserved M6 track
+
+Sign-off failed in six groups::
+
+    FAIL  grid         connected/VSS: 68 pins and shapes are cut off: PHY_EDGE_ROW_0_2_Left_508/VSS, ...
+    FAIL  structure    constant_output: axi_araddr[0..3], axi_arid[4]; unread_input: axi_rresp[0]
+    FAIL  electrical   slew/func/SS: 23 pins over; worst u_decomp/_11236_/B1 0.3415 ns (at most 0.32)
+    FAIL  slack        output_setup/func/SS: -0.011335 ns, thru_e_in[296] to thru_e_out[296]; 10 of 979 endpoints miss
+    FAIL  lvs          opens: VSS (PHY_EDGE_ROW_0_2_Left_508/VSS on M1 at 10.422 0.000 um does not reach port VSS)
+    FAIL  clocks       slew/func/TT: 60.029 ps (at most 60), u_staging/written[86]$_SDFFE_PN0P_/CLK
+    FAIL  ir           drop/VDD: 2.8264 % (at most 1), 19.8 mV at u_staging/u_rf_low/u_rf
+
+Causes and fixes
+----------------
+
+The lowest VSS rail lay on the die edge, where pdngen drops its vias
+(PDN-0195, 14 warnings), so the first row's VSS was cut off. The core now
+starts one row above the die, and the SRAMs are placed in the database
+directly, since ``place_macro`` refuses a macro below the core. A floorplan
+with this change had no PDN-0195.
+
+A staging half was fed from one M5 strap, because the core straps stop at the
+SRAM halo. The SRAM grid now has M5 straps of its own at 2.16 um, and the M6
+strap script reaches them: four straps of each net over a staging half, with
+176 V4 vias against 44.
+
+The lane misses are wiring. Global routing took 371 of the 562 lanes onto M4
+(thru_e_in_296_lane runs 89 um on M4 after a 13 um drop from its M6 track), so
+the lane took 110 ps against its 101 ps budget. Each lane's guides are now
+replaced after global routing by a stack at each buffer and one M6 run, as
+the bus plan has it.
+
+The 23 slew misses in ``u_decomp`` grew from the estimates to the routed
+wires, and repair now aims 20% below the slew and capacitance limits. The
+clock-pin slew (0.029 ps over at typical) gets smaller sink clusters (16 sinks
+and 40 um, against the builder's 20 and 50). The constant and unread AXI bits
+are in the design (16-byte beats, IDs below 16 or from 32, and only rresp[1]
+read) and are now allowed with their reasons.
+
+These changes are in commit 3c1f36a and run as ``slice_r2``. The sign-off
+groups after ``routing`` (drc, gatesim, timing of the top level's use) were
+not reached in this run.
