@@ -5,13 +5,28 @@ export TMPDIR := /tmp
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci lock bench mutants early-slice early-top model-test signoff clean
+.PHONY: all ci lock bench mutants early-slice early-top model-test signoff signoff-slice signoff-top clean
 all: ci
 
 # The README's test command. Each step's log is in build/ci/.
 CI_STEPS := lock bench model-test ci-flow check-floorplan-test early-slice early-top mutants
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# Both levels from the RTL to GDS, the sign-off command in full at both
+# levels, and the project's own checks. It runs outside CI, for some hours.
+# The top is made in a make of its own, after the slice's views, so that its
+# stages see their content.
+SIGNOFF_STEPS := slice-final slice-views top-final signoff-slice signoff-top physical-checks \
+  scan-flush flat-timing fourstate latency
+signoff:
+	STEP_LOGS=build/signoff/steps STEP_NAME=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+signoff-slice:
+	signoff run signoff/ege_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/ege_slice
+
+signoff-top:
+	signoff run signoff/ege_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ege_top
 
 include $(wildcard mk/*.mk)
 

@@ -44,3 +44,20 @@ $(TOP_FINAL): $(TOP_ROUTE)
 	$(call orfs,ege_top) do-finish
 	$(call orfs,ege_top) do-gds
 	mkdir -p $(@D) && touch $@
+
+# Timing at each corner in a session of its own, clk at the slice pins
+# against the top's registers beside them, and a picture, in reports/
+TOP_ROUTE_REPORT := $(call stamp,ege_top,route_report,flow/scripts/top_back_report.tcl \
+  constraints/ege_top.sdc,$(TOP_FINAL))
+
+.PHONY: top-route-report
+top-final: $(TOP_ROUTE_REPORT)
+top-route-report: $(TOP_ROUTE_REPORT)
+
+$(TOP_ROUTE_REPORT): $(TOP_FINAL)
+	rm -f $(FLOW_BUILD)/ege_top/stamps/route_report.*
+	$(call orfs,ege_top) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=slow RUN_LOG_NAME_STEM=route_report_slow run
+	$(call orfs,ege_top) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=typical CORNER=TC RUN_LOG_NAME_STEM=route_report_typical run
+	$(call orfs,ege_top) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=fast CORNER=BC RUN_LOG_NAME_STEM=route_report_fast run
+	cat $(FLOW_BUILD)/ege_top/reports/route_{slow,typical,fast}.rpt
+	touch $@

@@ -34,7 +34,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the functional flops at the floorplan and are chained after placement; the RTL leaves scan_in unread and ties scan_out low"
+reason = "scan flops replace the top's functional flops at the floorplan and are stitched by area after global placement into the eight chains that run through the slices, with a buffer at each scan port; the RTL passes the chains through the slices only"
 
 [[crossing]]
 scheme = "reset"
