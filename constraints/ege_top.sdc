@@ -97,8 +97,8 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]
 # them to their domain. Assertion is bounded by one cycle of its own domain,
 # and removal is not checked because each synchronizer releases on its own
 # clock.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -5,7 +5,7 @@ $(TOP_FLOORPLAN): $(SLICE_VIEWS)
 endif
 
 TOP_CTS := $(call stamp,ege_top,cts,flow/ege_top/config.mk constraints/ege_top.sdc \
-  $(addprefix flow/scripts/,top_cts_pre.tcl top_cts_post.tcl top_areas.tcl),$(TOP_PLACE))
+  $(addprefix flow/scripts/,top_cts_pre.tcl top_clock_spine.tcl top_cts_post.tcl top_areas.tcl),$(TOP_PLACE))
 TOP_GRT := $(call stamp,ege_top,grt,flow/ege_top/config.mk \
   $(addprefix flow/scripts/,top_grt_pre.tcl top_grt_post.tcl),$(TOP_CTS))
 TOP_ROUTE := $(call stamp,ege_top,route,flow/ege_top/config.mk,$(TOP_GRT))

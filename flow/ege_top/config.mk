@@ -82,9 +82,12 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
 # clock tree
-# The builder balances the slices' clock pins by the insertion delay that
-# their views give. The flow's repair after the tree is skipped: the hook
-# reads the SDC again with the tree built and repairs against that.
+# clk runs on the project's own spine (top_clock_spine.tcl), and the builder
+# grows trees only under its taps, the clock gates and ring_clk. Extra delay
+# buffers per area (area, count) set from the arrivals of the first trees.
+# The flow's repair after the tree is skipped: the hook reads the SDC again
+# with the tree built and repairs against that.
+export TAP_DELAYS = 0 0 4 3 5 5 8 4
 export TOP_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
