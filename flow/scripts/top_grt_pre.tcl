@@ -5,8 +5,22 @@
 # without M6 obstructions for global routing only, and M6 keeps 40% of its
 # tracks, about the reserved third over the slices. The detailed router sees
 # the slice's own abstract again (top_grt_post.tcl).
+# The twin needs timing views of its own, read before its LEF, or swapping
+# the master crashes the timer (signal 11 in equivCellsArcs).
+foreach corner {slow fast} {
+  set view [open [file join [file dirname $::env(SLICE_GRT_LEF)] ege_slice_$corner.lib]]
+  set text [read $view]
+  close $view
+  set copy $::env(OBJECTS_DIR)/ege_slice_grt_$corner.lib
+  set output [open $copy w]
+  puts -nonewline $output [string map [list "library (ege_slice_$corner)" "library (ege_slice_grt_$corner)" \
+    {cell ("ege_slice")} {cell ("ege_slice_grt")}] $text]
+  close $output
+  read_liberty -corner $corner $copy
+}
 read_lef $::env(SLICE_GRT_LEF)
 set twin [[ord::get_db] findMaster ege_slice_grt]
+
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "ege_slice"} continue
