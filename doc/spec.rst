@@ -503,7 +503,8 @@ slot table and the row queue, and the decompressor and the lookup hold three
 quarters of the cells. The count also moves by about half with the synthesis
 settings. A flat Yosys and ABC synthesis gives 26,388 cells at 32 and 24,890 at
 16. Every figure is within the ceiling of 48,000. At the floorplan the slice
-takes 6,856 um², SRAMs included (1,966 um² of them).
+takes 5,630 um² of standard and tap cells after the scan swap, and 1,966 um²
+of SRAM.
 
 The top's estimate was 16,000 cells of shared logic. A flat Yosys and ABC
 synthesis of the top with the slices as black boxes gives about 25,800 cells,
@@ -512,8 +513,8 @@ stations. One repeater per top M6 wire in every channel that it crosses,
 outside its own station channel, adds about 4,400 cells with the lane
 assignment of the bus plan. That makes about 30,200 against the ceiling of
 32,000 and leaves about 1,800 for the clock tree, hold buffers, port buffers
-and repair. The margin is small, and the top's placement decides whether a
-wire can skip the repeater in every second channel.
+and repair. The placed top has 3,230 repeaters (run ``top_p4``), fewer than
+estimated, mostly because the channel next to a slice pin gets none.
 
 
 Floorplan
@@ -525,32 +526,28 @@ Slice outline
 The slice is twice as tall as wide, and its height is a multiple of 8.64 um,
 the least common multiple of the 0.27 um row height and three M6 tracks (0.192
 um), so that the reserved tracks line up with the top's M6 grid in every
-placement. One step of 8.64 um in height moves the utilization by up to 2.8
-points.
+placement. One step of 8.64 um in height moves the utilization by about 4
+points, as the table below shows.
 
-The first synthesis at ``OUTSTANDING`` = 32 took about 6,100 um² of cells
-after the scan swap. With the SRAMs (2 x 16.72 x 42.0 plus 2 x 8.36 x 33.6,
-1,966 um²) the 1:2 outline nearest 46% was 95.04 um by 190.08 um (22 x 8.64
-um, 44.7%). That is the outline in the flow's committed configuration, and the
-strip below is drawn with it. At ``OUTSTANDING`` = 16 the slice takes 6,856 um²
-at the floorplan, 38.0% of that outline. The plan at 16 is 90.72 um by
-181.44 um (21 x 8.64 um), where the same area is 41.7%, and the flow reports
-the final figure. The next smaller outline, 86.40 um by 172.80 um, would be
-45.9%, but it has only 900 reserved tracks, and the lanes below would leave the
-top 803 signals on them (89%).
+At ``OUTSTANDING`` = 16 the synthesized slice takes 5,630 um² of standard and
+tap cells after the scan swap. With the SRAMs (2 x 16.72 x 42.0 plus 2 x 8.36
+x 33.6, 1,966 um²) the 1:2 outline nearest 46% is 90.72 um by 181.44 um (21 x
+8.64 um), and the flow uses it. Run ``slice_p2`` measured 46.1% on it at the
+floorplan. The next larger outline, on which the slice was first drawn at
+``OUTSTANDING`` = 32, is shown for comparison.
 
 =======================  ==================  ==================
-Figure                   95.04 x 190.08 um   90.72 x 181.44 um
+Figure                   90.72 x 181.44 um   95.04 x 190.08 um
 =======================  ==================  ==================
-rows                     704                 672
-M6 tracks                2,970               2,835
-reserved M6 tracks       990                 945
-lane tracks              990                 945
-band between SRAM rows   114.48 um           105.84 um
+starting utilization     46.1%               42.1%
+rows in the core         671                 703
+M6 tracks                2,835               2,970
+reserved M6 tracks       945                 990
+lane tracks              945                 990
+band between SRAM rows   105.84 um           114.48 um
 =======================  ==================  ==================
 
-The reserved tracks and lanes of the bus plan are derived at 181.44 um, the
-smaller height, and hold at 190.08 um as well.
+The reserved tracks and lanes of the bus plan are derived at 181.44 um.
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -565,6 +562,12 @@ middle of the slice. Each macro has a 2 um halo. The band between the macro
 rows is the height less 42.0 and 33.6 um and holds the datapath and the
 functional pins. The lookup sits west near the request and AXI pins, the
 decompressor east near the tile pins.
+
+The core starts one row (0.27 um) above the die. The power grid generator
+drops the vias of a rail that lies on the die edge (PDN-0195), and in run
+``slice_r1`` that cut the first row's VSS off. The staging halves still sit on
+the die edge, below the core, where ``place_macro`` refuses them, so the flow
+places the SRAMs in the database directly.
 
 Reserved tracks, lanes and straps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -585,16 +588,33 @@ um needs 0.072 um of spacing to its neighbours. Even the smallest wider width
 would therefore take the reserved tracks on both sides (the PDK's next M6 width
 is 0.160 um). A minimum-width strap keeps the normal 0.032 um spacing.
 
+Slice abstract
+~~~~~~~~~~~~~~
+
+The top sees the slice through a LEF abstract with the pins as placed. M1 to
+M5 are obstructed over the whole slice. On M6 the lane track and the strap
+track of every triplet each get one minimum-width (0.032 um) obstruction, so
+the reserved track between them keeps the minimum spacing of 0.032 um and
+stays open to the top. One rectangle over both tracks would be a wide shape,
+which needs 0.072 um of spacing and would close the reserved track as well.
+
+The global router closes every M6 track under a macro's M6 obstruction,
+whatever the obstruction's shape. Trial global routes of the top with five
+different obstruction shapes all gave 830,550 of overflow, against 0 with no
+M6 obstruction at all. The top is therefore routed globally over a twin
+master, ``ege_slice_grt``, which has no M6 obstructions, and M6 keeps 40% of
+its capacity (an adjustment of 0.60), about the reserved third over the
+slices. The slices go back to ``ege_slice`` before detailed routing, and the
+detailed router sees the real abstract.
+
 Strip
 ~~~~~
 
 The strip is the west block of the top (34.992 um wide), the eight slices with
 11.664 um channels between them, and an east block of the top (24.624 um) for
 the tile port stage. Every width is a multiple of 0.432 um, the site and M5
-pitch. With the committed slice outline, slice k starts 34.992 + 106.704k um
-from the west edge, and the strip is 901.584 um long and 190.08 um tall (with
-the planned one, 867.024 um by 181.44 um). The slices stand at y = 0,
-unrotated.
+pitch. Slice k starts 34.992 + 102.384k um from the west edge, and the strip
+is 867.024 um long and 181.44 um tall. The slices stand at y = 0, unrotated.
 
 The west block holds the shared logic and the west port stations, channel 3|4
 the second R and AR stages of slices 4 to 7, channel 4|5 the second tile stage
@@ -611,14 +631,59 @@ straps only and is blocked for signals there.
 Clocks
 ------
 
-``clk`` enters on the west edge and runs east on a spine over the reserved M6
-tracks at mid-height, with its buffers in the channels. In each channel it
-branches to the next slice's clock pin (west edge, mid-height) and to the
-channel's stations. The slice's insertion delay is the same in every placement,
-and the top's tree is balanced against it, taken from the slice's timing views,
-so that the registers on both sides of every slice boundary are clocked within
-30 ps of each other. The neighbour paths of the request bus, credits, ring and
-scan depend on that.
+The registers on both sides of every slice boundary must be clocked within
+30 ps of each other, because the request bus, credits, ring and scan run
+straight from one slice's registers to the next. The slice's insertion delay
+is the same in every placement, so the top's ``clk`` spine is built to give
+every slice pin the same delay and to bring the top's own registers level
+with the registers inside the slices.
+
+``clk`` enters at mid-height on the west edge. A feed of one BUFx24 in each
+area carries it to channel 3|4, in the middle of the strip, and from there two
+chains of one BUFx24 an area run to the west block and to the east block. One
+buffer and about 100 um of wire make a hop, which costs about 52 to 80 ps at
+the slow corner with estimated parasitics. A spine run from the pin to the
+east end loses about 80 ps at every channel, and neighbouring slices would be
+a hop apart. Every consumer is therefore given the same four hops from channel
+3|4. An area that the chain reaches after k hops adds a pad of 4 - k BUFx24s,
+placed in that area alternately 50 um above and below mid-height. Each
+slice's ``clk`` pin hangs on the pad of the area west of it. For example,
+slice 0's pin hangs on the chain's last buffer in the west block, with no
+pad, and slice 4's on a pad of four buffers in channel 3|4.
+
+The top's own ``clk`` sinks of an area hang on a tap buffer (BUFx12) behind a
+pad of their own. The stock clock tree builder is given only the taps, the
+output of every clock gate and ``ring_clk`` (``clock_tree_synthesis
+-clk_nets``), so it grows local trees under them and leaves the spine alone.
+The slices' own trees are 190 to 253 ps long at the slow corner (the shortest
+and longest clock tree path of the routed slice's view), which would leave
+the top's registers early. Delay buffers (BUFx4) between the pad and the tap
+make up the difference in each area with registers of the top:
+
+==============  =============
+Area            Delay buffers
+==============  =============
+west block      0
+channel 3|4     3
+channel 4|5     5
+east block      4
+==============  =============
+
+The trial trees below were built on the placed top and timed at the slow
+corner with estimated parasitics.
+
+==============  ==========================  ===================================  =============
+Run             Tree                        ``clk`` arrival                      Setup WNS
+==============  ==========================  ===================================  =============
+``top_cts_a``   stock builder               405 to 1,310 ps, setup skew 653 ps   -1,005 ps
+``top_cts_s``   spine run east from the     slice pins 64 to 623 ps, 80 ps a     -503 ps
+                pin                         channel
+``top_cts_b``   spine fed to channel 3|4,   slice pins 548 to 568 ps, the top's  -62 ps
+                pads and delay buffers      registers 773 to 797 ps
+==============  ==========================  ===================================  =============
+
+``top_cts_b`` is the tree in the flow. Its worst hold slack was -95 ps before
+the repair that follows the tree.
 
 ``ring_clk`` gets a plain tree to the ring nodes of the top and of every slice.
 Paths between ``clk`` and ``ring_clk`` all end at a two-flop synchronizer or at
@@ -693,6 +758,13 @@ The minimum lengths are:
 Both resets together clear everything above. The ports' behaviour in and just
 after reset is given in the interface specification.
 
+In the top's constraints the assertion of ``rst_n`` must reach every
+synchronizer within 888 ps and that of ``ring_rst_n`` within 5 ns, with clock
+latency ignored, and removal is not timed. The input delay of the two reset
+ports is set against the clock itself, with no reference pin. With a reference
+pin, the 888 ps also had to cover the clock latency of the reference register,
+about 780 ps once the tree was built.
+
 
 Modes and scan
 --------------
@@ -725,6 +797,11 @@ alternating. Because the drops of the two levels add, the 3% per rail is split
 as 1.0% in the slice, measured from its M6 pins, and 2.0% in the top, measured
 from the bumps to the slice pins.
 
+Each SRAM has a grid of its own, M5 straps at a 2.16 um pitch joined to the
+macro's M4 rails, and the M6 straps reach them too. The core's M5 straps stop
+at the SRAM halo. In run ``slice_r1`` a staging half was fed through one M5
+strap of each net and dropped 2.8%, and it now has four.
+
 The SRAM power is estimated at 4 mW per 256x64 and 3 mW per 128x64, which is
 14 mW per slice and 112 mW over the eight slices. The logic's power comes from
 the activity of the sustained workload run (``+test=workload``) and has not
@@ -745,29 +822,45 @@ top's wires on the reserved M6 tracks and the slice's own M6 wires, lanes and
 straps, which lie 0.064 um away on either side. Final timing must therefore
 extract the merged layout flat. Until that flat run exists, the slice is
 extracted with its reserved tracks filled with wires, and the top with the
-slice's M6 shapes present. Neither the flat extraction nor the filled-track
-extraction is built yet.
+slice's M6 shapes present. Flat timing (``make flat-timing``) reads both
+netlists with each level's own SPEF, the slice's under every instance, at the
+slow and fast corners in both modes, so it does not see that coupling either.
+Neither the merged extraction nor the filled-track extraction is built yet.
 
 Because the SRAM Liberty views are typical only, every timing figure through an
 SRAM is an estimate and carries a 10% derate. The project's own checks cover
 what ``signoff`` does not measure:
 
 ==========================================  ================================
-Check                                       Where
+Check                                       Command
 ==========================================  ================================
-utilization, outline, SRAM orientation,     ``scripts/check_floorplan.tcl``
-edges and halos, pin sides and layers,      (``make check-floorplan``)
+utilization, outline, SRAM orientation,     ``make check-floorplan``
+edges and halos, pin sides and layers,
 lanes, routing layers, reserved tracks
 free of straps and pins, M6 strap width,
 scan flops, channel widths, slices on the
 M6 grid, M7 blocked over the slices
-station latency per slice                   ``make latency``
-empty reserved tracks on the routed slice,  not built yet
-signal wires included
-flat timing in both modes                   not built yet
-scan shift through every chain              not built yet
+starting utilization of the slice           ``make check-util``
+SLVT share of each level and overall        ``make check-slvt``
+channel widths of the top                   ``make check-channels``
+empty reserved M6 tracks on the routed      ``make check-reserved``
+slice, supply wires included
+IR drop of both levels added per rail       ``make check-ir-sum``
+scan shift through every chain of both      ``make scan-flush``
+final netlists
+flat timing, slow and fast corners, both    ``make flat-timing``
+modes
 four-state reset simulation (Icarus)        ``make fourstate``
+station latency per slice                   ``make latency``
 ==========================================  ================================
+
+``make physical-checks`` runs the five checks from ``check-util`` to
+``check-ir-sum``. Every check has a test target of the same name with
+``-test`` added (``make physical-checks-test`` for the five), which runs it on a
+failing input and passes only when the check fails as expected. ``make signoff``
+builds both levels to GDS with the slice's views, runs the ``signoff`` command
+at both levels and then every check in the table except the floorplan check,
+which CI runs. It takes hours and runs outside CI.
 
 
 Open figures
@@ -776,8 +869,8 @@ Open figures
 =============================================  ================================
 Figure                                         Source
 =============================================  ================================
-placed timing of the top                       flow
 logic power of both levels                     ``+test=workload`` activity
 routed results, flat timing, sign-off runs     flow and ``signoff``
-scan chain lengths                             stitched netlist
+scan chain lengths                             ``make scan-flush`` on the final
+                                               netlists
 =============================================  ================================
