@@ -43,12 +43,11 @@ Lane count
 
 Slice 0 also has the fewest spare tracks to offer. One M6 triplet is 0.192 um,
 so a slice of height h has h / 0.192 reserved tracks. We derive the lanes at
-the planned height of 181.44 um, which gives 945 reserved tracks. We fill at
+the slice's height of 181.44 um, which gives 945 reserved tracks. We fill at
 most 85% of them with buses, 803 tracks, and keep the other 142 for the clock
 spine, ``ring_clk``, both resets, ``scan_en`` and the router's detours. Over
 slice 0, 1,365 - 803 = 562 signals must go through the slice, and the slice
-master has that many lanes. The committed outline of 190.08 um has 990 reserved
-tracks, and the same lanes leave the top at most 81.1% of them.
+master has that many lanes.
 
 How the lanes are split between the two directions matters only where a
 direction has fewer signals than lanes. East-bound traffic grows towards the
@@ -104,19 +103,19 @@ west-bound lane in slices 0 to 6. At each channel the 139 east-bound R signals
 of one slice end and the 147 signals of one tile begin, so the east-bound M6
 count grows by 8 a slice.
 
-=====  ==========  ==========  ==========  ==========  ====  ====  ======  ======  ======
-Slice  East-bound  West-bound  East lanes  West lanes  M6 E  M6 W  M6 in   of 945  of 990
+=====  ==========  ==========  ==========  ==========  ====  ====  ======  ======
+Slice  East-bound  West-bound  East lanes  West lanes  M6 E  M6 W  M6 in   of 945
                                                                    all
-=====  ==========  ==========  ==========  ==========  ====  ====  ======  ======  ======
-0      973         392         506         56          467   336   803     85.0%   81.1%
-1      981         337         506         56          475   281   756     80.0%   76.4%
-2      989         282         506         56          483   226   709     75.0%   71.6%
-3      997         227         506         56          491   171   662     70.1%   66.9%
-4      1,005       172         506         56          499   116   615     65.1%   62.1%
-5      1,013       117         506         56          507   61    568     60.1%   57.4%
-6      1,021       62          506         56          515   6     521     55.1%   52.6%
-7      1,029       7           506         7           523   0     523     55.3%   52.8%
-=====  ==========  ==========  ==========  ==========  ====  ====  ======  ======  ======
+=====  ==========  ==========  ==========  ==========  ====  ====  ======  ======
+0      973         392         506         56          467   336   803     85.0%
+1      981         337         506         56          475   281   756     80.0%
+2      989         282         506         56          483   226   709     75.0%
+3      997         227         506         56          491   171   662     70.1%
+4      1,005       172         506         56          499   116   615     65.1%
+5      1,013       117         506         56          507   61    568     60.1%
+6      1,021       62          506         56          515   6     521     55.1%
+7      1,029       7           506         7           523   0     523     55.3%
+=====  ==========  ==========  ==========  ==========  ====  ====  ======  ======
 
 Slice 0 uses all 562 lanes and 803 reserved tracks. Slice 7 leaves 49
 west-bound lanes free.
@@ -134,8 +133,11 @@ Inside the slice each lane is an M6 wire on the first track of a triplet (y =
 east pin and an output buffer at the other, fixed in the rows nearest the pins,
 and no register. Its two pins sit on that track on the west and east edges. The
 562 lanes take the middle 562 of the triplets, which leaves 191 below and 192
-above at 181.44 um (214 on each side at 190.08 um), and the 56 west-bound
-lanes are spread evenly among the east-bound ones. Lanes also cross over the
+above, and the 56 west-bound lanes are spread evenly among the east-bound
+ones. After global routing each lane's route guides are replaced by a via
+stack at each buffer pin and one M6 run between them. Without this the
+router took 371 of the 562 lanes down to M4 in run ``slice_r1``, and the worst
+lane took 110 ps, over its budget. Lanes also cross over the
 SRAMs, which block only M1 to M4. The slice's functional pins are on M4 in the
 band between the SRAM rows.
 
@@ -143,10 +145,11 @@ Two placements of a lane meet across a channel at the same height, so a signal
 that stays on lanes needs only a short M6 jumper in the channel and no
 repeater. A signal on a reserved track gets a repeater in every channel it
 crosses, except in a channel where it has its station. No unbuffered top
-segment is then longer than one slice pitch (106.704 um with the committed
-outline). A signal that moves between a lane and a reserved track does so in a
-channel, through that channel's repeater. By this rule the top has about 4,400
-repeaters.
+segment is then longer than one slice pitch (102.384 um). A signal that moves
+between a lane and a reserved track does so in a channel, through that
+channel's repeater. By this rule we estimated about 4,400 repeaters. The
+placed top has 3,230 (run ``top_p4``), mostly because the channel next to a
+slice pin gets none.
 
 
 Buses
@@ -206,12 +209,21 @@ Buses
      - east
      - reserved M6 over the slices, branches in the channels to each slice's
        west pins
-     - ``clk`` spine buffered in each channel, plain ``ring_clk`` tree,
-       resets and ``scan_en`` buffered in each channel
+     - ``clk`` spine fed to channel 3|4 with one buffer an area and equal
+       hops to every consumer, plain ``ring_clk`` tree, resets and
+       ``scan_en`` buffered in each channel
 
 ``axi_rready`` at a top port is the slice's ``axi_rready`` through as many
 registers as its R data passes. The clocks, resets and ``scan_en`` use the
 reserved tracks that the buses leave free, at least 142 over every slice.
+
+The ``clk`` spine does not run from the west pin to the east end. Such a
+spine loses a buffer hop's delay at every channel, so two neighbouring slices
+would be clocked a hop apart. Instead the pin feeds the middle of the strip,
+channel 3|4, and two chains run from there to the two ends. Every slice pin and every group of the top's registers then gets a pad
+of extra buffers in its own area, enough to put it four hops from channel
+3|4. The specification gives the structure and its delays in section
+"Clocks".
 
 
 Timing of a hop
@@ -220,11 +232,11 @@ Timing of a hop
 A path between a slice pin and a station has 360 ps outside the slice, and a
 lane has a budget of 101 ps across the slice. The longest such path on M6 is
 slice 0's tile to its station in channel 4|5, which crosses slices 1 to 4 with
-a repeater in each channel, about 430 um with the committed outline. The
-longest on lanes cross three slices: the R and AR bundles of slice 7 between
-channel 3|4 and the slice, and the tile of slice 4 to the east port. At the
-lane budget these take 303 ps, which leaves 57 ps for the station register's
-clock to output or setup and the channel jumpers. The slice's timing views give
+a repeater in each channel, about 410 um. The longest on lanes cross three
+slices: the R and AR bundles of slice 7 between channel 3|4 and the slice, and
+the tile of slice 4 to the east port. At the lane budget these take 303 ps,
+which leaves 57 ps for the station register's clock to output or setup and
+the channel jumpers. The slice's timing views give
 the real lane delay, and the top's timing has to show that these paths close.
 The hops between two stations, from channel 3|4 to the west port and from
 channel 4|5 to the east port, lie wholly in the top and have the whole cycle.
