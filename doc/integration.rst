@@ -3,35 +3,42 @@ Mistle-EGE integration notes
 
 Mistle-EGE is delivered as one hard block, ``ege_top``, meant to sit as a
 strip between the memory controllers on its west side and the compute array on
-its east side. With the slice outline of the flow's committed configuration it
-is 901.584 um long and 190.08 um tall. With the outline planned for
-``OUTSTANDING`` = 16 it would be 867.024 um by 181.44 um, and the flow gives the
-final figure. It contains eight placements
-of the hard slice ``ege_slice`` and is integrated once per HBM stack. Port
-names, formats and register maps are given in the interface specification.
+its east side. It is 867.024 um long and 181.44 um tall, contains eight
+placements of the hard slice ``ege_slice`` and is integrated once per HBM
+stack. Port names, formats and register maps are given in the interface
+specification.
 
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds the views from a clean checkout.
 
-================  ===========================================================
-View              Contents
-================  ===========================================================
-GDS               ``ege_top`` with the slices merged, and ``ege_slice`` alone
-LEF               abstracts of ``ege_top`` and ``ege_slice``
-Liberty           both levels at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-                  FF (0.77 V, 0 C)
-netlist           gate-level Verilog of each level
-SPEF              each level at each corner
-SDC               one file per mode, ``func`` and ``shift``
-================  ===========================================================
+==========  ========================================  ==========================
+View        ``ege_slice``                             ``ege_top``
+==========  ========================================  ==========================
+GDS         ``make slice-final``                      ``make top-final``, with
+                                                      the slices merged
+LEF         ``make slice-views``                      not built yet
+Liberty     ``make slice-views``, at SS (0.63 V,      not built yet
+            100 C), TT (0.70 V, 25 C) and FF
+            (0.77 V, 0 C)
+netlist     ``make slice-views``                      ``make top-final``
+SPEF        ``make slice-views``                      ``make top-final``
+SDC         ``constraints/ege_slice.sdc``             ``constraints/ege_top.sdc``
+==========  ========================================  ==========================
 
-Each Liberty view is written in a session with one corner and from an SDC
-without a driving cell on the clock ports, so its clock arcs do not include the
-integrator's clock driver. The SRAM models exist at the typical corner only,
+One SDC file serves both modes, and the variable ``SIGNOFF_MODE`` (``func`` or
+``shift``) selects the mode. Each Liberty view is written in a session with
+one corner and from the SDC without a driving cell, so its arcs do not include
+a driver at the clock port. The SRAM models exist at the typical corner only,
 so every arc that passes through an SRAM is an estimate at SS and FF.
+
+The slice's LEF covers M1 to M5 whole. On M6 it covers only the slice's own
+two tracks of every triplet, each with a minimum-width obstruction, so the
+reserved tracks stay open to the top. A global router that closes every M6
+track under an obstruction needs the twin ``ege_slice_grt``, written with the
+LEF and without M6 obstructions, as the top's own flow uses it.
 
 
 Pins
@@ -149,5 +156,5 @@ block, the slices in order, the channel stations and the east block to
 chain 7 by ``ring_clk``, and no chain mixes the two. For shifting, ``scan_en``
 is held high, both clocks run at 10 ns and both resets are held high. Every
 clock gate is open while ``scan_en`` is high. Capture uses ``func`` mode with
-``scan_en`` low. The chain lengths follow from the stitched netlist and are not
-known yet.
+``scan_en`` low. ``make scan-flush`` reports the chain lengths from the final
+netlists.
