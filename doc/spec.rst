@@ -670,20 +670,21 @@ east block      4
 ==============  =============
 
 The trial trees below were built on the placed top and timed at the slow
-corner with estimated parasitics.
+corner with estimated parasitics, before any repair.
 
 ==============  ==========================  ===================================  =============
 Run             Tree                        ``clk`` arrival                      Setup WNS
 ==============  ==========================  ===================================  =============
-``top_cts_a``   stock builder               405 to 1,310 ps, setup skew 653 ps   -1,005 ps
+``top_cts_a``   stock builder               the top's registers 405 to 1,310     -1,005 ps
+                                            ps, setup skew 653 ps
 ``top_cts_s``   spine run east from the     slice pins 64 to 623 ps, 80 ps a     -503 ps
                 pin                         channel
-``top_cts_b``   spine fed to channel 3|4,   slice pins 548 to 568 ps, the top's  -62 ps
+``top_cts_b4``  spine fed to channel 3|4,   slice pins 548 to 568 ps, the top's  -62 ps
                 pads and delay buffers      registers 773 to 797 ps
 ==============  ==========================  ===================================  =============
 
-``top_cts_b`` is the tree in the flow. Its worst hold slack was -95 ps before
-the repair that follows the tree.
+The flow builds the tree of ``top_cts_b4``. Its worst hold slack was -95 ps
+before the repair that follows the tree.
 
 ``ring_clk`` gets a plain tree to the ring nodes of the top and of every slice.
 Paths between ``clk`` and ``ring_clk`` all end at a two-flop synchronizer or at
