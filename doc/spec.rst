@@ -643,8 +643,8 @@ area carries it to channel 3|4, in the middle of the strip, and from there two
 chains of one BUFx24 an area run to the west block and to the east block. One
 buffer and about 100 um of wire make a hop, which costs about 52 to 80 ps at
 the slow corner with estimated parasitics. A spine run from the pin to the
-east end loses about 80 ps at every channel, and neighbouring slices would be
-a hop apart. Every consumer is therefore given the same four hops from channel
+east end loses a hop at every channel (``top_cts_s`` below), and neighbouring
+slices would be a hop apart. Every consumer is therefore given the same four hops from channel
 3|4. An area that the chain reaches after k hops adds a pad of 4 - k BUFx24s,
 placed in that area alternately 50 um above and below mid-height. Each
 slice's ``clk`` pin hangs on the pad of the area west of it. For example,
