@@ -31,7 +31,8 @@ SLICE_RTL := $(call design_files,designs/ege_slice.json)
 TOP_RTL := $(filter-out $(SLICE_RTL),$(call design_files,design.json))
 
 # slice stages
-SLICE_SYNTH := $(call stamp,ege_slice,synth,$(SLICE_RTL) designs/ege_slice.json constraints/ege_slice.sdc flow/ege_slice/config.mk,$(ASAP7_DONT_USE))
+SLICE_SYNTH := $(call stamp,ege_slice,synth,$(SLICE_RTL) designs/ege_slice.json constraints/ege_slice.sdc flow/ege_slice/config.mk \
+  flow/scripts/slice_synth_memories.tcl,$(ASAP7_DONT_USE))
 SLICE_FLOORPLAN := $(call stamp,ege_slice,floorplan,flow/ege_slice/config.mk \
   $(addprefix flow/scripts/,slice_footprint.tcl slice_tracks.tcl slice_pins.tcl slice_netlist.tcl lane_buffers.tcl \
   scan_swap.tcl slice_macros.tcl lane_placement.tcl slice_pdn.tcl slice_pdn_m6.tcl),$(SLICE_SYNTH))

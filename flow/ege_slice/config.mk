@@ -24,6 +24,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/slice_synth_memories.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 888
 export ABC_AREA = 0
 # The stock adder map (FAx1, HAxp5) gives slow ripple adders at 888 ps.
