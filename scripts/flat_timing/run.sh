@@ -129,7 +129,14 @@ fi
   fi
   echo "slice netlist  $slice_netlist"
   echo "slice SPEF     $slice_spef, read for each instance"
-  summaries=$(ls "$out"/*/summary.txt 2> /dev/null)
+  summaries=""
+  for corner in $corners; do
+    for mode in $modes; do
+      if [[ -f $out/${corner}_$mode/summary.txt ]]; then
+        summaries+=" $out/${corner}_$mode/summary.txt"
+      fi
+    done
+  done
   if [[ -n $summaries ]]; then
     echo
     echo "corner mode    setup WNS    setup TNS   hold WNS     hold TNS  cross setup  cross hold"
