@@ -40,7 +40,7 @@ done
 # Cell and SRAM Liberty of a corner, as the slice's flow lists them
 liberty() {
   (cd "$out" && env -u MAKEFLAGS -u MAKELEVEL make -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" --no-print-directory \
-    DESIGN_CONFIG="$root/flow/ege_slice/config.mk" WORK_HOME="$root/$out" \
+    DESIGN_CONFIG="$root/flow/ege_slice/config.mk" WORK_HOME="$PWD" \
     "print-$1_NLDM_LIB_FILES" print-ADDITIONAL_LIBS) | sed 's/^[^:]*: //' | tr '\n' ' '
 }
 
