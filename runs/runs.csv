@@ -6,3 +6,4 @@ top_p2,ege_top,placement (own port buffers and channel repeaters; no scan flops)
 top_p3,ege_top,placement (as top_p2 with scan flops),7.1,0.0,27.0,831101,,6624,,top_place.rst
 top_p4,ege_top,placement (make top-place; slice views with scan chains; repair 20% below the slew limit),0.6,0.0,27.3,831146,,6692,46251,top_place.rst
 slice_r1,ege_slice,routed (make slice-final at 6783340; sign-off stopped after routing),-11.3,-54.5,27.6,0,0,,,slice_route.rst
+slice_r2,ege_slice,routed (make slice-final at 3c1f36a; whole sign-off: rtl ir clocks record failed),5.9,0.0,2.3,0,0,8139,44877,slice_route.rst

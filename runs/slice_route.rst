@@ -64,6 +64,65 @@ and 40 um, against the builder's 20 and 50). The constant and unread AXI bits
 are in the design (16-byte beats, IDs below 16 or from 32, and only rresp[1]
 read) and are now allowed with their reasons.
 
-These changes are in commit 3c1f36a and run as ``slice_r2``. The sign-off
-groups after ``routing`` (drc, gatesim, timing of the top level's use) were
-not reached in this run.
+These changes are in commit 3c1f36a and run as ``slice_r2``. A second,
+whole sign-off run of ``slice_r1`` (``signoff run signoff/ege_slice.toml -j
+4``, 28 minutes) added one more failing group, ``rtl``, which is taken up
+below with ``slice_r3``.
+
+Second routing
+--------------
+
+Run ``slice_r2`` is ``make slice-final`` at commit 3c1f36a on 6 threads. The
+lanes now lie on M6, global routing had no overflow, and detailed routing took
+1 h 41 min (17.5 GB) from 13,901 violations after the first pass to none
+after the eighth.
+
+.. image:: img/slice_route2.png
+   :width: 300
+
+::
+
+    ege_slice routed, slow corner, extracted parasitics (ps)
+    func   setup WNS      5.9  TNS        0.0  hold WNS    29.5
+    ege_slice routed, fast corner, extracted parasitics (ps)
+    func   setup WNS     41.8  TNS        0.0  hold WNS     2.3
+    0 signal shapes on or beside a reserved M6 track
+
+The whole sign-off run passed 24 groups, the grid, LVS, structure, slack and
+electrical ones among them, and failed four::
+
+    FAIL  ir      drop/VDD: 1.0641 % (at most 1), 7.45 mV at clkbuf_leaf_142_clk_regs (79.542, 31.86)
+    FAIL  clocks  slew/func/TT: 64.317 ps (at most 60), u_fetch/fill_r_data[3]$_SDFF_PN0_/CLK; 8 of 7191 pins over
+    FAIL  rtl     registers: 421 of 7154 registers' next states differ from the RTL: u_decomp.block_width, ...
+    FAIL  record  runs/signoff.csv has no row for ege_slice
+
+The SRAM straps took the worst drop from 2.8% to 1.06%, now at a clock
+buffer beside the staging half in the south-east corner, where the core
+straps stop at the SRAM halo. The smaller clock clusters did not cure the
+clock-pin slew at typical: eight pins of one leaf are over, the worst by 4.3
+ps. Both stay open.
+
+================  ===========  ===========
+Figure            slice_r1     slice_r2
+================  ===========  ===========
+Setup WNS, SS     -11.3 ps     +5.9 ps
+Hold WNS, FF      +7.0 ps      +2.3 ps
+Lanes on M6       191 of 562   562 of 562
+Worst VDD drop    2.83%        1.06%
+VSS in one piece  no           yes
+Clock-pin slew    60.03 ps     64.32 ps
+Detailed route    2 h 35 min   1 h 41 min
+Cells (no fill)   43,216 nets  44,877
+================  ===========  ===========
+
+The ``rtl`` group pairs every register of the final netlist with the RTL.
+Two memory passes of synthesis defeated it: ``opt_mem_widen`` merged the five
+words of ``read_limit`` into one 20-bit word named after word 0, and
+``memory_dff`` moved the CRC residue ROM's select register into the ROM's
+read port, leaving 32 flops with no partner. A test synthesis that maps
+arrays and ROMs to flops before those passes (``slice_synth_memories.tcl``)
+passed ``--only rtl`` against the unchanged RTL, for 355 more cells (36,805
+at synthesis). A four-state simulation of ``ege_decomp`` against its
+synthesized netlist over 80,000 cycles showed no difference, so the failure
+was in the pairing, not in the logic. This fix is in commit d658e7d and runs
+as ``slice_r3``.
