@@ -1,5 +1,7 @@
 include = "signoff/ege_top.limits.toml"
 design = "design.json"
+# The strip holds eight slices and about 58,000 cells of its own.
+patience = 4
 
 [files]
 synth = "build/flow/ege_top/results/1_2_yosys.v"
