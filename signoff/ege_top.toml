@@ -32,11 +32,46 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# fixed AXI fields and the index stream's reserved bits
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst"]
+reason = "every read is an INCR burst of 16-byte beats, so the top drives AXI_SIZE_16B and AXI_BURST_INCR on every slice's port"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "idx_data[37]", "idx_data[38]", "idx_data[39]", "idx_data[40]", "idx_data[41]", "idx_data[42]",
+  "idx_data[43]", "idx_data[44]", "idx_data[45]", "idx_data[46]", "idx_data[47]", "idx_data[48]",
+  "idx_data[49]", "idx_data[50]", "idx_data[51]", "idx_data[52]", "idx_data[53]", "idx_data[54]",
+  "idx_data[55]", "idx_data[56]", "idx_data[57]", "idx_data[58]", "idx_data[59]", "idx_data[60]",
+  "idx_data[61]", "idx_data[62]", "idx_data[63]", "idx_data[101]", "idx_data[102]", "idx_data[103]",
+  "idx_data[104]", "idx_data[105]", "idx_data[106]", "idx_data[107]", "idx_data[108]", "idx_data[109]",
+  "idx_data[110]", "idx_data[111]", "idx_data[112]", "idx_data[113]", "idx_data[114]", "idx_data[115]",
+  "idx_data[116]", "idx_data[117]", "idx_data[118]", "idx_data[119]", "idx_data[120]", "idx_data[121]",
+  "idx_data[122]", "idx_data[123]", "idx_data[124]", "idx_data[125]", "idx_data[126]", "idx_data[127]",
+]
+reason = "bits 63 to 37 of each 64-bit index lane are reserved and ignored (interface, index stream)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the top's functional flops at the floorplan and are stitched by area after global placement into the eight chains that run through the slices, with a buffer at each scan port; the RTL passes the chains through the slices only"
+
+# Each slice synchronizes both resets inside, which its own level checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_slice_*.rst_n", "u_slice_*.ring_rst_n"]
+modes = ["func"]
+reason = "the raw resets go to every slice's reset pins, and each slice takes them into the reset synchronizers of its domains"
+
+# The slice ties these outputs low, so its timing view has no arc for them.
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.axi_araddr", "u_slice_*.axi_arid"]
+reason = "axi_araddr[3:0] and axi_arid[4] of every slice are constant zero (16-byte beats, lookup IDs below 16 and fill IDs from 32)"
 
 [[crossing]]
 scheme = "reset"

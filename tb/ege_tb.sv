@@ -1785,6 +1785,13 @@ module ege_tb;
     tile_ready_period = 0;
     scan_en = 0;
     scan_in = '0;
+    // Both resets fall just after time 0, ahead of the first clock edge, so
+    // that every asynchronous reset sees an edge whatever a gate-level run's
+    // random initial state is. Starting low, a synchronizer that powered up
+    // released kept its state until the first clock edge.
+    rst_n = 1;
+    ring_rst_n = 1;
+    #0.01;
     rst_n = 0;
     ring_rst_n = 0;
     for (int t = 0; t < TABLES; t++)
