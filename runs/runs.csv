@@ -6,4 +6,7 @@ top_p2,ege_top,placement (own port buffers and channel repeaters; no scan flops)
 top_p3,ege_top,placement (as top_p2 with scan flops),7.1,0.0,27.0,831101,,6624,,top_place.rst
 top_p4,ege_top,placement (make top-place; slice views with scan chains; repair 20% below the slew limit),0.6,0.0,27.3,831146,,6692,46251,top_place.rst
 slice_r1,ege_slice,routed (make slice-final at 6783340; sign-off stopped after routing),-11.3,-54.5,27.6,0,0,,,slice_route.rst
-slice_r2,ege_slice,routed (make slice-final at 3c1f36a; whole sign-off: rtl ir clocks record failed),5.9,0.0,2.3,0,0,8139,44877,slice_route.rst
+slice_r2,ege_slice,routed (make slice-final at 3c1f36a; whole sign-off: rtl ir clocks record failed),5.9,0.0,2.3,0,0,8139,42666,slice_route.rst
+top_p5,ege_top,placement (make top-place with the routed slice views; scan stitched; slow and fast corners),0.0,0.0,,,,,,top_cts.rst
+top_c1,ege_top,clock tree (project spine; repair at both corners; 11589 hold buffers),2.5,0.0,9.1,,,,,top_cts.rst
+top_r1,ege_top,global route (10 rounds; congestion allowed) then final stage without signal wiring,,,,457785,,,,top_route.rst

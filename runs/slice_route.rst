@@ -112,7 +112,7 @@ Worst VDD drop    2.83%        1.06%
 VSS in one piece  no           yes
 Clock-pin slew    60.03 ps     64.32 ps
 Detailed route    2 h 35 min   1 h 41 min
-Cells (no fill)   not kept     44,877
+Cells (no fill)   not kept     44,877 (42,666 placed cells by sign-off)
 ================  ===========  ===========
 
 The ``rtl`` group pairs every register of the final netlist with the RTL.

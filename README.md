@@ -9,48 +9,64 @@ identical gather slices (`ege_slice`, hardened once and placed eight times)
 with shared logic at the west end (`ege_top`), built in ASAP7 at 1.125 GHz
 (888 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/img/top_place.png" width="640" alt="placed ege_top">
+<img src="runs/img/slice_route2.png" width="240" alt="routed ege_slice">
 
-The picture is the placed strip of run `top_p4` (867.0 x 181.44 um): the west
-block with the index port, tables and AXI stations, the eight slices, the
-stations in channels 3|4 and 4|5, and the east tile stage.
+The picture is the routed slice of run `slice_r2` (90.72 x 181.44 um): the
+directory banks in the north corners, the staging halves in the south corners,
+and the lanes across the middle on M6.
 
-**Status: not signed off.** Both levels are placed at 888 ps on their designed
-floorplans and the bench passes with its goal met. Clock trees, routing, GDS,
-the hand-off views and the whole sign-off run are not done yet, and the RTL is
-not frozen. The open items are the rows of the table below that say so, and
-these:
+**Status: not signed off.** The RTL is frozen at commit `450c89d`; nothing
+under `rtl/` has changed since. The slice is routed, has GDS and its hand-off
+views, and its whole sign-off run (`slice_r2`, 24 groups passed) fails only
+where `signoff/pending` says. A third slice run (`slice_r3`) with synthesis
+that keeps every register pairable with the RTL was still routing when this
+state was recorded. The
+top went through placement, scan stitching and its clock tree, but global
+routing over the slices did not converge, so its first GDS has no signal
+wiring and its sign-off run fails every check that needs routing. The open
+items are these, and each has a row in `signoff/pending`:
 
-- The top's trial global route over the slices overflows (831,146), because
-  the router sees no horizontal capacity on the reserved M6 tracks through the
-  slice abstract. The top cannot be routed until that is fixed.
-- The top's critical path after placement (`u_index_port` to `u_resolve`,
-  +0.6 ps) leaves no margin for the clock tree.
-- Flat extraction of the merged layout and the top's IR run with each slice's
-  own power are planned in the specification and not built.
+- Top routing: the bus plan uses 803 of the 945 reserved M6 tracks over
+  slice 0, and the global router did not find them (457,785 of overflow, run
+  `top_r1` in `runs/top_route.rst`). The crossings are to be drawn as fixed M6
+  wires from the plan's track assignment.
+- Top floorplan: its lowest VSS rail lies on the die edge, as the slice's did
+  before `slice_r2`, and the top was placed against the first routed slice's
+  views, whose supply pins have since changed. Both are fixed by the top's
+  next floorplan.
+- The slice's worst static drop is 1.06% of VDD against its 1% share, and eight
+  clock pins of one leaf reach 64.3 ps of slew at typical against 60 ps.
+- The top stitches its own scan flops between the slices, which the RTL does
+  not describe, so the RTL and equivalence checks see 22 slice `scan_in` pins
+  rewired.
+- Flat timing, the top's IR run and the summed IR figures need the routed top.
 - One mutant survives (a changed reset value of a slice's initial-credit
   delay), because the specification gives no port-visible cycle for it.
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are recorded in `runs/`,
-and the figures hold for commit `f16a177`.
+Each figure names the run that made it and the commit it ran at. The runs are
+recorded in `runs/`. The project checks ran at commit `ec2fdb1` on the
+databases of those runs, and the bench, coverage and mutant figures are those
+of CI.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +3.2 ps WNS after placement, TNS 0 | `slice_p2` (estimated parasitics) |
-| Core clock, top | 888 ps | +0.6 ps WNS after placement, TNS 0 | `top_p4` (estimated parasitics, slice abstract) |
-| Ring clock | 5 ns, asynchronous | met in both placements | `slice_p2`, `top_p4` |
+| Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +5.9 ps setup at SS, +2.3 ps hold at FF, both modes met | `slice_r2` at `3c1f36a` (extracted, sign-off) |
+| Core clock, top | 888 ps | +2.5 ps setup and +9.1 ps hold after the clock tree, not routed | `top_c1` at `638666c` (estimated parasitics) |
+| Registers across a slice boundary | within 30 ps | slice pins 548 to 568 ps, area registers 773 to 797 ps, slices' own trees 190 to 253 ps after their pins; flat timing not run on a routed top | `top_cts_b4` at `638666c` |
+| Ring clock | 5 ns, asynchronous | met in the slice | `slice_r2` at `3c1f36a` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
-| Slice cells | about 24,000 (estimate) | 36,450 at `OUTSTANDING` = 16 (39,779 at 32) | `slice_p2`, `slice_p1` |
-| Top cells | about 16,000 (estimate) | 38,815 at synthesis, 46,251 placed with port buffers and 3,230 channel repeaters | `top_p4` |
-| Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.1% | `slice_p2` |
-| SLVT share | at most 35% of cells | 18.6% (slice), 32.2% (top) | `slice_p2`, `top_p4` |
-| Channel width | at most 12 um | 11.664 um | `top_p4` (`make check-floorplan`) |
+| Slice cells | about 24,000 (estimate) | 42,666 placed after routing (36,446 at synthesis; 36,805 with arrays mapped first) | `slice_r2` at `3c1f36a` |
+| Top cells | about 16,000 (estimate) | 38,815 at synthesis, about 58,000 after the clock tree with 11,589 hold buffers | `top_c1` at `638666c` |
+| Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.1% | `make check-util` |
+| SLVT share | at most 35% of cells | 15.4% (slice), 25.5% (top after the clock tree), 16.9% overall | `make check-slvt` (`slice_r2`, `top_c1`) |
+| Channel width | at most 12 um | 11.664 um | `make check-channels` |
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
-| Reserved M6 tracks | empty in the routed slice | not routed yet | |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | not run yet | |
-| Flat timing, both modes | met with extracted parasitics | not run yet | |
+| Reserved M6 tracks | empty in the routed slice, supplies included | 0 shapes too close | `make check-reserved` (`slice_r2`) |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 1.06% VDD and 0.88% VSS; top not run (not routed) | `slice_r2` at `3c1f36a` |
+| Flat timing, both modes | met with extracted parasitics | not run: no routed top | `make flat-timing` |
+| Scan | every chain flushes | 8 chains of 47 to 1,020 flops (slice) and 454 to 9,498 (top, through the slices) | `make scan-flush` |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | `signoff --only mutants` |
 
@@ -59,16 +75,20 @@ and the figures hold for commit `f16a177`.
 The project needs these tools on the PATH: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in
 `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys (with `read_slang`),
-Verilator, Icarus Verilog, Python 3 with pytest, and `rumur` for the protocol
-models.
+KLayout, Verilator, Icarus Verilog, Python 3 with pytest, and `rumur` for the
+protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench on both levels, the reference model's tests, the slice through global placement with the floorplan checks, early sign-off of both levels, mutants |
-| `make slice-place`, `make top-place` | the flow of each level through placement, under `build/flow/` |
-| `make model` | the Murphi models of the directory cache (outside CI, about 7 minutes) |
+| `make ci` | the test command: lock, bench and coverage on both levels, the reference model's tests, the slice through global placement with the floorplan checks, early sign-off of both levels, mutants |
+| `make signoff` | both levels from the RTL to GDS, the slice's hand-off views, `signoff run` in full on both levels, and the project's own checks below (outside CI, some hours) |
+| `make slice-final`, `make slice-views`, `make top-final` | the flow of each level under `build/flow/` |
+| `make physical-checks` | starting utilization, SLVT share, channel widths, reserved M6 tracks and the summed IR drop |
+| `make scan-flush`, `make flat-timing` | a shift through every chain of the final netlists, and flat timing of the top with every slice |
 | `make fourstate`, `make latency` | the four-state reset simulation and the per-slice latency measurement |
+| `make model` | the Murphi models of the directory cache (about 7 minutes) |
 
+Each project check has a `-test` target that runs it on a failing input.
 `build/` holds every result and is rebuilt from the committed files.
 
 ## Where things are
@@ -82,7 +102,7 @@ models.
 | `formal/murphi/` | the directory cache's message and pipeline models |
 | `constraints/` | SDC of both levels, both modes |
 | `flow/`, `mk/` | flow settings and hooks by level and stage |
-| `signoff/` | sign-off configurations and the specification's limits |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, bus plan, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
