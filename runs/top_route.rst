@@ -67,5 +67,37 @@ The first pass
 --------------
 
 Run ``top_r1`` took the final stage (fill, GDS with the slice's GDS merged)
-from the clock-tree database of ``top_c1`` with no signal wiring. Its sign-off
-run lists every failure, the unrouted nets first.
+from the clock-tree database of ``top_c1`` with no signal wiring.
+
+.. image:: img/top_final1.png
+   :width: 700
+
+Its whole sign-off run (``signoff run signoff/ege_top.toml -j 4``, 70 minutes,
+with the GDS and views of ``slice_r2``) passed 8 groups, placement, size,
+design, bench, coverage and mutants among them, and failed 22::
+
+    ERROR parasitics   extraction found no routed net (and so slack, clocks, electrical, sdc,
+                       constrained, corners, exceptions, power and ir)
+    FAIL  routing      opens: 67982 of 68092 signal nets open
+    FAIL  lvs          shorts: 1 shorts: VDD to VSS; opens: 67983 of 68094 nets open
+    FAIL  grid         connected/VSS: 159 pins and shapes are cut off: PHY_EDGE_ROW_0_1_Left_1343/VSS, ...
+    FAIL  drc          rule/M7.AUX.3: 1 of 'M7 may not bend' at (444.66, 177.57) in ege_top
+    FAIL  macros       lef/ege_slice: 2 differences from the LEF that the layout was made with: pin VSS, pin VDD
+    FAIL  equiv        macros: 22 of 7416 macro inputs differ from the synthesised netlist: u_slice_5/scan_in[0], ...
+    FAIL  rtl          macros: the same 22 slice scan_in pins
+    FAIL  structure    40 constant outputs and 54 unread inputs not listed
+    FAIL  crossings    80 crossings with no entry (the slices' constant address bits); the raw resets reach the slices' pins
+    FAIL  gatesim      0 of 24: ege_req_tap.sv:68: Assertion failed in ege_tb.dut.u_u_slice_5.u_req_tap
+    FAIL  levels       ege_slice: build/signoff/ege_slice/report.json says FAIL
+    ERROR record       runs/signoff.csv has no row for ege_top
+
+Three of these were fixed after the run and checked again with ``--only``.
+The AXI size and burst outputs are constant and the index lanes' bits 37 to
+63 are reserved, so they are allowed with their reasons. The slices' constant
+address and ID bits and the raw resets into the slices' pins are listed as
+crossings. The gate-level bench failed at the first clock edge under a
+random initial state: the resets started low, so a reset synchronizer that
+powered up released saw no edge and kept its state until that edge, where a
+slice's assertion sampled it. The bench now drops both resets just after time
+0, and ``--only gatesim`` passed 24 of 24. The rest stand in
+``signoff/pending``.
