@@ -58,7 +58,7 @@ of CI.
 | Ring clock | 5 ns, asynchronous | met in the slice | `slice_r2` at `3c1f36a` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
 | Slice cells | about 24,000 (estimate) | 42,666 placed after routing (36,446 at synthesis; 36,805 with arrays mapped first) | `slice_r2` at `3c1f36a` |
-| Top cells | about 16,000 (estimate) | 38,815 at synthesis, about 58,000 after the clock tree with 11,589 hold buffers | `top_c1` at `638666c` |
+| Top cells | about 16,000 (estimate) | 38,815 at synthesis, 59,730 placed after the clock tree with 11,589 hold buffers (282,573 with the eight slices) | `top_c1` at `638666c` |
 | Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.1% | `make check-util` |
 | SLVT share | at most 35% of cells | 15.4% (slice), 25.5% (top after the clock tree), 16.9% overall | `make check-slvt` (`slice_r2`, `top_c1`) |
 | Channel width | at most 12 um | 11.664 um | `make check-channels` |
