@@ -10,3 +10,4 @@ slice_r2,ege_slice,routed (make slice-final at 3c1f36a; whole sign-off: rtl ir c
 top_p5,ege_top,placement (make top-place with the routed slice views; scan stitched; slow and fast corners),0.0,0.0,,,,,,top_cts.rst
 top_c1,ege_top,clock tree (project spine; repair at both corners; 11589 hold buffers),2.5,0.0,9.1,,,,,top_cts.rst
 top_r1,ege_top,global route (10 rounds; congestion allowed) then final stage without signal wiring,,,,457785,,,,top_route.rst
+slice_r3,ege_slice,detailed route (make slice-final at d658e7d; arrays mapped before synthesis; stopped at 13 violations),2.9,0.0,14.6,0,13,,,slice_route.rst

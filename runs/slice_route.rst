@@ -126,3 +126,15 @@ at synthesis). A four-state simulation of ``ege_decomp`` against its
 synthesized netlist over 80,000 cycles showed no difference, so the failure
 was in the pairing, not in the logic. This fix is in commit d658e7d and runs
 as ``slice_r3``.
+
+Third routing
+-------------
+
+Run ``slice_r3`` is ``make slice-final`` at commit d658e7d: the synthesis that
+maps arrays and ROMs first (36,805 cells) with every change of ``slice_r2``.
+Global routing had no overflow, and after the tree the slice was at +2.9 ps
+setup and +14.6 ps hold. Detailed routing went from 15,760 violations after
+the first pass to 13 after the sixth and stayed at 13 through the next pass of
+20 minutes, and the run was stopped after 2 h 38 min to leave the machine to
+the sign-off and CI runs. It has no GDS, so the slice's sign-off figures and
+its ``rtl`` row stay those of ``slice_r2``.

@@ -18,9 +18,9 @@ and the lanes across the middle on M6.
 **Status: not signed off.** The RTL is frozen at commit `450c89d`; nothing
 under `rtl/` has changed since. The slice is routed, has GDS and its hand-off
 views, and its whole sign-off run (`slice_r2`, 24 groups passed) fails only
-where `signoff/pending` says. A third slice run (`slice_r3`) with synthesis
-that keeps every register pairable with the RTL was still routing when this
-state was recorded. The
+where `signoff/pending` says. A third slice run (`slice_r3`), whose synthesis
+keeps every register pairable with the RTL, was stopped in detailed routing
+at 13 violations. The
 top went through placement, scan stitching and its clock tree, but global
 routing over the slices did not converge, so its first GDS has no signal
 wiring and its sign-off run fails every check that needs routing. The open
