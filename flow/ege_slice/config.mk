@@ -76,7 +76,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SLICE_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Clusters smaller than the builder's own choice (20 sinks, 50 um): one leaf
-# ended 0.03 ps over the 60 ps clock-pin slew at typical.
+# ended 0.03 ps over the 60 ps clock-pin slew at typical. The hook gives the
+# SRAMs leaves of their own and splits the nets still over.
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -88,3 +89,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_back_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_back_grt_post.tcl
+# The third routed run sat at 13 violations from its fifth pass on, at 13 to
+# 20 minutes a pass. The router stops after five passes here, and the hook
+# rips up and reroutes the nets of whatever is left.
+export DETAILED_ROUTE_END_ITERATION = 5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_back_drt_post.tcl
