@@ -52,7 +52,11 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_blockages.tcl
 # Over the slices the top has only the reserved M6 tracks, so the placer's
 # congestion estimate is high everywhere and inflating cells cannot relieve
 # it. The bus plan sizes that routing, and the placer works on timing alone.
-export PLACE_DENSITY = 0.70
+# At 0.70 the west block and the channel stations packed the band of the
+# slice pins at 70 to 88% after the tree's hold buffers, and global routing
+# overflowed there (run top_r2), so the target is near the west block's own
+# utilization of 55%.
+export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 # Timing-driven global placement inflated the cells of the channel 3|4
 # stations by a fifth and then diverged in that region (GPL-0307), at the

@@ -67,9 +67,15 @@ if {$::env(ABSTRACT_CORNER) eq "slow"} {
   close $output
 
   # The global router closes every M6 track under a macro's M6 obstruction,
-  # the reserved ones too. The top routes globally over a twin without it
-  # (ege_slice_grt) and takes the reserved share from a capacity adjustment.
-  set twin [string map {"MACRO ege_slice\n" "MACRO ege_slice_grt\n" "END ege_slice\n" "END ege_slice_grt\n"} "$head$lower  END\n$tail"]
+  # the reserved ones too, and halves M6 over a macro whose obstructions end
+  # on M5. The top routes globally over a twin that covers M1 to M4 only
+  # (ege_slice_grt), blocks M5 over it itself and takes the reserved share of
+  # M6 from a capacity adjustment.
+  set twin_lower "  OBS\n"
+  foreach layer {M1 M2 M3 M4} {
+    append twin_lower "    LAYER $layer ;\n      RECT 0 0 $width $height ;\n"
+  }
+  set twin [string map {"MACRO ege_slice\n" "MACRO ege_slice_grt\n" "END ege_slice\n" "END ege_slice_grt\n"} "$head$twin_lower  END\n$tail"]
   set output [open $::env(RESULTS_DIR)/ege_slice_grt.lef w]
   puts -nonewline $output $twin
   close $output

@@ -9,3 +9,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr swapped
 }
 utl::info FLW 988 "$swapped slices back on ege_slice"
+
+foreach blockage $::twin_blockages {
+  odb::dbObstruction_destroy $blockage
+}

@@ -1,0 +1,207 @@
+# Reserved M6 tracks for the signals that cross the slices
+# The repeaters of a signal used to sit at the height of its slice pins, all
+# in the band between the slices' SRAM rows, so every crossing wanted the few
+# reserved tracks in that band (457,785 of global-route overflow). Each signal
+# now gets one reserved track for its whole run over the strip, as near to its
+# pins as a free track is, and its repeaters stand on that track, so that it
+# crosses every slice in a straight M6 line and turns only in the channels.
+
+proc slice_spans {} {
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  return [lsort -integer -index 0 $spans]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^channel_\d+_\d+_repeater_} [$inst getName]]
+}
+
+# A buffer that repair put on a crossing signal in a channel moves with its
+# repeaters. Clock buffers stay where the tree put them.
+proc is_inline_buffer {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set spans $::track_spans
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    if {$x > [lindex $spans [expr {$index - 1}] 1] && $x < [lindex $spans $index 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc terminal_xy {terminal} {
+  if {[string match *dbBTerm $terminal]} {
+    set box [$terminal getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [lrange [$terminal getAvgXY] 1 2]
+}
+
+# union-find over nets
+proc net_root {id} {
+  while {$::track_parent($id) != $id} {
+    set ::track_parent($id) $::track_parent($::track_parent($id))
+    set id $::track_parent($id)
+  }
+  return $id
+}
+
+proc net_union {a b} {
+  set ra [net_root $a]
+  set rb [net_root $b]
+  if {$ra != $rb} {
+    set ::track_parent($ra) $rb
+  }
+}
+
+proc assign_crossing_tracks {} {
+  set block [ord::get_db_block]
+  set spans [slice_spans]
+  set ::track_spans $spans
+  array unset ::track_parent
+
+  # signals: nets joined through repeaters and inline buffers
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set ::track_parent([$net getId]) [$net getId]
+    set net_of([$net getId]) $net
+    lappend nets $net
+  }
+  set movable {}
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst] && ![is_inline_buffer $inst]} continue
+    set ids {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![info exists ::track_parent([$net getId])]} continue
+      lappend ids [$net getId]
+    }
+    if {[llength $ids] != 2} continue
+    net_union {*}$ids
+    lappend movable $inst
+  }
+
+  # slices crossed and the fixed ends of each signal
+  foreach net $nets {
+    set low {}
+    set high {}
+    set root [net_root [$net getId]]
+    foreach terminal [concat [$net getITerms] [$net getBTerms]] {
+      lassign [terminal_xy $terminal] x y
+      if {$low eq "" || $x < $low} {
+        set low $x
+      }
+      if {$high eq "" || $x > $high} {
+        set high $x
+      }
+      if {[string match *dbITerm $terminal]} {
+        set inst [$terminal getInst]
+        if {[is_repeater $inst] || [is_inline_buffer $inst]} continue
+      }
+      lappend ends($root) $y
+    }
+    if {$low eq ""} continue
+    set index 0
+    foreach span $spans {
+      lassign $span west east
+      if {$low <= $west && $high >= $east} {
+        lappend crossed($root) $index
+      }
+      incr index
+    }
+  }
+
+  # one track a signal, interval by interval
+  set dbu [$block getDbUnitsPerMicron]
+  set first [expr {round(0.016 * $dbu)}]
+  set pitch [expr {round(0.192 * $dbu)}]
+  set count [expr {([[$block getDieArea] yMax] - $first) / $pitch + 1}]
+  for {set track 0} {$track < $count} {incr track} {
+    set busy($track) -1
+  }
+  set signals {}
+  foreach root [array names crossed] {
+    set slices [lsort -integer -unique $crossed($root)]
+    if {[info exists ends($root)]} {
+      set heights $ends($root)
+    } else {
+      set heights [list [expr {[[$block getDieArea] yMax] / 2}]]
+    }
+    set wanted [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights])}]
+    lappend signals [list $root [lindex $slices 0] [lindex $slices end] $wanted]
+  }
+  set signals [lsort -real -index 3 $signals]
+  set signals [lsort -integer -index 1 $signals]
+  set unplaced 0
+  foreach signal $signals {
+    lassign $signal root west east wanted
+    set best -1
+    set best_distance {}
+    for {set track 0} {$track < $count} {incr track} {
+      if {$busy($track) >= $west} continue
+      set distance [expr {abs($first + $track * $pitch - $wanted)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $track
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      incr unplaced
+      continue
+    }
+    set busy($best) $east
+    set track_of($root) $best
+    for {set slice $west} {$slice <= $east} {incr slice} {
+      incr used($slice)
+    }
+  }
+
+  # repeaters onto the row that holds their track
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set row_base [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+  foreach row [$block getRows] {
+    set row_base [expr {min($row_base, [lindex [$row getOrigin] 1])}]
+  }
+  set moved 0
+  foreach inst $movable {
+    set iterm [lindex [$inst getITerms] 0]
+    foreach candidate [$inst getITerms] {
+      if {[$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "SIGNAL"} {
+        set iterm $candidate
+        break
+      }
+    }
+    set root [net_root [[$iterm getNet] getId]]
+    if {![info exists track_of($root)]} continue
+    set y [expr {$first + $track_of($root) * $pitch}]
+    set row [expr {max(0, ($y - $row_base) / $row_height)}]
+    $inst setLocation [[$inst getBBox] xMin] [expr {$row_base + $row * $row_height}]
+    incr moved
+  }
+
+  foreach slice [lsort -integer [array names used]] {
+    utl::info FLW 990 "slice $slice: $used($slice) of $count reserved tracks assigned"
+  }
+  utl::info FLW 991 "[llength $signals] crossing signals, $moved cells moved onto their tracks"
+  if {$unplaced} {
+    utl::error FLW 992 "$unplaced crossing signals found no free reserved track"
+  }
+}
