@@ -7,7 +7,7 @@ endif
 TOP_CTS := $(call stamp,ege_top,cts,flow/ege_top/config.mk constraints/ege_top.sdc \
   $(addprefix flow/scripts/,top_cts_pre.tcl top_clock_spine.tcl top_cts_post.tcl top_areas.tcl),$(TOP_PLACE))
 TOP_GRT := $(call stamp,ege_top,grt,flow/ege_top/config.mk \
-  $(addprefix flow/scripts/,top_grt_pre.tcl top_grt_post.tcl),$(TOP_CTS))
+  $(addprefix flow/scripts/,top_global_route.tcl top_grt_pre.tcl top_grt_post.tcl top_areas.tcl),$(TOP_CTS))
 TOP_ROUTE := $(call stamp,ege_top,route,flow/ege_top/config.mk,$(TOP_GRT))
 TOP_FINAL := $(call stamp,ege_top,final,flow/ege_top/config.mk flow/scripts/top_final_report_pre.tcl \
   $(FLOW_BUILD)/ege_slice/results/6_final.gds,$(TOP_ROUTE))
@@ -28,9 +28,10 @@ $(TOP_CTS): $(TOP_PLACE)
 	$(call orfs,ege_top) do-cts
 	mkdir -p $(@D) && touch $@
 
+# The top's own global-route stage (top_global_route.tcl)
 $(TOP_GRT): $(TOP_CTS)
 	rm -f $(FLOW_BUILD)/ege_top/stamps/grt.*
-	$(call orfs,ege_top) do-grt
+	$(call orfs,ege_top) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	mkdir -p $(@D) && touch $@
 
 $(TOP_ROUTE): $(TOP_GRT)

@@ -55,6 +55,12 @@ proc home_area {areas inst} {
   if {[regexp {^channel_(\d+)_\d+_repeater_} [$inst getName] -> channel]} {
     return [lindex $areas [expr {$channel + 1}]]
   }
+  if {[string match west_repeater_* [$inst getName]]} {
+    return [lindex $areas 0]
+  }
+  if {[string match east_repeater_* [$inst getName]]} {
+    return [lindex $areas end]
+  }
   set box [$inst getBBox]
   return [nearest_area $areas [expr {([$box xMin] + [$box xMax]) / 2}]]
 }

@@ -2,7 +2,8 @@
 source [file join [file dirname [info script]] top_areas.tcl]
 
 set block [ord::get_db_block]
-set areas [strip_areas]
+set ::areas [strip_areas]
+set areas $::areas
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Ports and instance pins meet on one net; a port's handle names its type.
@@ -88,31 +89,38 @@ for {set pass 0} {$pass < 2} {incr pass} {
 
 # channel repeaters
 # A signal that crosses a slice on a reserved M6 track gets a repeater in
-# every channel that it crosses, but none in a channel where it has a
-# station or a pin, so that no unbuffered wire is much longer than one slice
-# pitch. Lanes meet across a channel and need none. Clock nets are left to
-# the tree.
+# every channel that it crosses and in the area at each end of each crossing,
+# so that every wire over a slice runs between two repeaters that stand on
+# its track. With a station or a slice pin at an end instead, global routing
+# packed those wires into the band of the slice pins (run top_r3). Lanes meet
+# across a channel and need none. Clock nets are left to the tree.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
-set channels [lrange $areas 1 end-1]
 # Slice pins lie just inside the slice's edge, so a terminal within 1 um of a
 # channel counts as standing in it.
 set margin [ord::microns_to_dbu 1.0]
 set ::repeaters 0
 set skipped 0
 
-# Put a repeater in channel k in front of the given loads, at their mean
-# height, and return its input, which takes their place on the net.
-proc add_repeater {net channel area loads} {
+# Put a repeater in the given area in front of the given loads, at their
+# mean height, and return its input, which takes their place on the net.
+# Area k lies east of slice k - 1, and its repeaters are named after it.
+proc add_repeater {net area loads} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  lassign $area low high group
+  lassign [lindex $::areas $area] low high group
   set index [incr ::repeaters]
-  set prefix "channel_${channel}_[expr {$channel + 1}]"
+  if {$area == 0} {
+    set prefix west
+  } elseif {$area == [llength $::areas] - 1} {
+    set prefix east
+  } else {
+    set prefix "channel_[expr {$area - 1}]_${area}"
+  }
 
   set heights {}
   foreach load $loads {
@@ -135,12 +143,49 @@ proc add_repeater {net channel area loads} {
   }
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
-  $inst setLocation [expr {($low + $high - [$master getWidth]) / 2}] $y
+  if {$area == 0} {
+    set x [expr {$high - [ord::microns_to_dbu 2.0]}]
+  } elseif {$area == [llength $::areas] - 1} {
+    set x [expr {$low + [ord::microns_to_dbu 2.0] - [$master getWidth]}]
+  } else {
+    set x [expr {($low + $high - [$master getWidth]) / 2}]
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   if {$group ne "NULL"} {
     $group addInst $inst
   }
   return [$inst findITerm A]
+}
+
+# The loads that lie beyond the slice on the given side (east or west) of the
+# driver's area get a repeater in that area, and the rest stay on the driver.
+proc driver_repeater {net areas driver_x loads side} {
+  set margin [ord::microns_to_dbu 1.0]
+  set area 0
+  foreach candidate $areas {
+    lassign $candidate low high
+    if {$driver_x >= $low - $margin && $driver_x <= $high + $margin} break
+    incr area
+  }
+  if {$area >= [llength $areas]} {
+    return $loads
+  }
+  lassign [lindex $areas $area] low high
+  set crossing {}
+  set rest {}
+  foreach load $loads {
+    set x [terminal_x $load]
+    if {($side eq "east" && $x > $high + $margin) || ($side eq "west" && $x < $low - $margin)} {
+      lappend crossing $load
+    } else {
+      lappend rest $load
+    }
+  }
+  if {![llength $crossing]} {
+    return $loads
+  }
+  return [linsert $rest end [add_repeater $net $area $crossing]]
 }
 
 foreach net [$block getNets] {
@@ -179,51 +224,53 @@ foreach net [$block getNets] {
     continue
   }
 
-  # east of the driver, the farthest channel first
-  for {set channel [expr {[llength $channels] - 1}]} {$channel >= 0} {incr channel -1} {
-    lassign [lindex $channels $channel] low high
+  # east of the driver, the farthest area first
+  for {set area [expr {[llength $areas] - 1}]} {$area > 0} {incr area -1} {
+    lassign [lindex $areas $area] low high
     if {$low - $margin <= $driver_x} break
-    set beyond 0
     set reached {}
     set rest {}
     foreach load $loads {
-      set x [terminal_x $load]
-      if {$x > $high + $margin} {
-        set beyond 1
-      }
-      if {$x >= $low - $margin} {
+      if {[terminal_x $load] >= $low - $margin} {
         lappend reached $load
       } else {
         lappend rest $load
       }
     }
-    if {$beyond} {
-      set loads [linsert $rest end [add_repeater $net $channel [lindex $channels $channel] $reached]]
+    if {[llength $reached]} {
+      set loads [linsert $rest end [add_repeater $net $area $reached]]
     }
   }
+  set loads [driver_repeater $net $areas $driver_x $loads east]
 
-  # west of the driver, the farthest channel first
-  for {set channel 0} {$channel < [llength $channels]} {incr channel} {
-    lassign [lindex $channels $channel] low high
+  # west of the driver, the farthest area first
+  for {set area 0} {$area < [llength $areas] - 1} {incr area} {
+    lassign [lindex $areas $area] low high
     if {$high + $margin >= $driver_x} break
-    set beyond 0
     set reached {}
     set rest {}
     foreach load $loads {
-      set x [terminal_x $load]
-      if {$x < $low - $margin} {
-        set beyond 1
-      }
-      if {$x <= $high + $margin} {
+      if {[terminal_x $load] <= $high + $margin} {
         lappend reached $load
       } else {
         lappend rest $load
       }
     }
-    if {$beyond} {
-      set loads [linsert $rest end [add_repeater $net $channel [lindex $channels $channel] $reached]]
+    if {[llength $reached]} {
+      set loads [linsert $rest end [add_repeater $net $area $reached]]
     }
   }
+  driver_repeater $net $areas $driver_x $loads west
 }
 global_connect
 utl::info FLW 983 "$::repeaters channel repeaters inserted, $skipped nets with unplaced terminals left alone"
+
+# The repeaters go onto their tracks and hold them while the rest is placed,
+# so that the stations spread over the areas' height with them.
+source [file join [file dirname [info script]] top_tracks.tcl]
+assign_crossing_tracks
+foreach inst [$block getInsts] {
+  if {[is_repeater $inst]} {
+    $inst setPlacementStatus FIRM
+  }
+}

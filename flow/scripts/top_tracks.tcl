@@ -18,7 +18,7 @@ proc slice_spans {} {
 }
 
 proc is_repeater {inst} {
-  return [regexp {^channel_\d+_\d+_repeater_} [$inst getName]]
+  return [regexp {^(channel_\d+_\d+|west|east)_repeater_} [$inst getName]]
 }
 
 # A buffer that repair put on a crossing signal in a channel moves with its
@@ -45,12 +45,23 @@ proc is_inline_buffer {inst} {
   return 0
 }
 
+# x and y of a terminal, before global placement a region member at its
+# region's centre and of no height, and nothing for other unplaced cells
 proc terminal_xy {terminal} {
   if {[string match *dbBTerm $terminal]} {
     set box [$terminal getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  return [lrange [$terminal getAvgXY] 1 2]
+  set inst [$terminal getInst]
+  if {[$inst isPlaced]} {
+    return [lrange [$terminal getAvgXY] 1 2]
+  }
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return {}
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] {}]
 }
 
 # union-find over nets
@@ -105,6 +116,7 @@ proc assign_crossing_tracks {} {
     set root [net_root [$net getId]]
     foreach terminal [concat [$net getITerms] [$net getBTerms]] {
       lassign [terminal_xy $terminal] x y
+      if {$x eq ""} continue
       if {$low eq "" || $x < $low} {
         set low $x
       }
@@ -115,7 +127,9 @@ proc assign_crossing_tracks {} {
         set inst [$terminal getInst]
         if {[is_repeater $inst] || [is_inline_buffer $inst]} continue
       }
-      lappend ends($root) $y
+      if {$y ne ""} {
+        lappend ends($root) $y
+      }
     }
     if {$low eq ""} continue
     set index 0

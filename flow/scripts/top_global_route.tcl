@@ -1,0 +1,45 @@
+# Top global route
+# The flow's own stage ends each incremental pass with a congestion check that
+# stops it, and legalizes repair buffers outside their areas' regions. The top
+# runs this stage instead: route, repair at both corners on the global routes,
+# route the changes, and write the guides.
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
+load_design 4_cts.odb 4_cts.sdc
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname [info script]] top_areas.tcl]
+
+pin_access
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design_helper
+repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+settle_cells
+detailed_placement
+utl::info FLW 994 "placement violations [check_placement -verbose]"
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+estimate_parasitics -global_routing
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_metrics 5 "global route"
+write_guides $::env(RESULTS_DIR)/route.guide
+source $::env(POST_GLOBAL_ROUTE_TCL)
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
