@@ -265,8 +265,9 @@ foreach net [$block getNets] {
 global_connect
 utl::info FLW 983 "$::repeaters channel repeaters inserted, $skipped nets with unplaced terminals left alone"
 
-# The repeaters go onto their tracks and hold them while the rest is placed,
-# so that the stations spread over the areas' height with them.
+# The repeaters go onto their tracks and stay there, fixed, so that the
+# stations spread over the areas' height with them and no later legalization
+# moves a wire off its track.
 source [file join [file dirname [info script]] top_tracks.tcl]
 assign_crossing_tracks
 foreach inst [$block getInsts] {

@@ -1,12 +1,6 @@
-# Top after global placement: the repeaters free again, cells back into their
-# areas, then the chains
+# Top after global placement: cells back into their areas, then the chains
+# The repeaters stay fixed on their tracks from here on.
 source [file join [file dirname [info script]] top_areas.tcl]
-source [file join [file dirname [info script]] top_tracks.tcl]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[is_repeater $inst]} {
-    $inst setPlacementStatus PLACED
-  }
-}
 settle_cells
 source [file join [file dirname [info script]] top_scan_stitch.tcl]
 settle_cells

@@ -81,6 +81,42 @@ proc net_union {a b} {
   }
 }
 
+# area of the strip that holds x
+proc area_index {areas x} {
+  set index 0
+  foreach area $areas {
+    lassign $area low high
+    if {$x >= $low && $x < $high} {
+      return $index
+    }
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+
+# The site-aligned start of a free stretch of the given width in a row, the
+# nearest to x between low and high, or "" if none
+proc free_slot {taken low high x width site_width} {
+  set start [expr {$low + (($x - $low) / $site_width) * $site_width}]
+  for {set step 0} {$step * $site_width <= $high - $low} {incr step} {
+    foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+      if {$candidate < $low || $candidate + $width > $high} continue
+      set free 1
+      foreach interval $taken {
+        lassign $interval from to
+        if {$candidate < $to && $candidate + $width > $from} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
 proc assign_crossing_tracks {} {
   set block [ord::get_db_block]
   set spans [slice_spans]
@@ -187,28 +223,77 @@ proc assign_crossing_tracks {} {
     }
   }
 
-  # repeaters onto the row that holds their track
-  set row_height [[lindex [$block getRows] 0] getSite]
-  set row_height [$row_height getHeight]
-  set row_base [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+  # Repeaters onto free sites of a row whose middle lies in the global
+  # router's gcell of their track, so that no gcell over a slice gets more
+  # wires than it has reserved tracks. Each keeps 0.3 um free on both sides
+  # for a larger drive.
+  set rows {}
   foreach row [$block getRows] {
-    set row_base [expr {min($row_base, [lindex [$row getOrigin] 1])}]
+    lappend rows [list [lindex [$row getOrigin] 1] [$row getOrient]]
   }
+  set rows [lsort -integer -unique -index 0 $rows]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set site_width [$site getWidth]
+  set row_base [lindex $rows 0 0]
+  set gcell [expr {round(0.57 * $dbu)}]
+  set pad [expr {round(0.3 * $dbu / $site_width) * $site_width}]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [is_repeater $inst]} continue
+    set box [$inst getBBox]
+    set row [expr {([$box yMin] - $row_base) / $row_height}]
+    lappend taken($row) [list [$box xMin] [$box xMax]]
+  }
+
+  set areas [strip_areas]
+  set halo [expr {round(0.432 * $dbu)}]
   set moved 0
+  set stranded 0
   foreach inst $movable {
-    set iterm [lindex [$inst getITerms] 0]
-    foreach candidate [$inst getITerms] {
-      if {[$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "SIGNAL"} {
-        set iterm $candidate
+    set root {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [info exists ::track_parent([[$iterm getNet] getId])]} {
+        set root [net_root [[$iterm getNet] getId]]
         break
       }
     }
-    set root [net_root [[$iterm getNet] getId]]
-    if {![info exists track_of($root)]} continue
+    if {$root eq "" || ![info exists track_of($root)]} continue
     set y [expr {$first + $track_of($root) * $pitch}]
-    set row [expr {max(0, ($y - $row_base) / $row_height)}]
-    $inst setLocation [[$inst getBBox] xMin] [expr {$row_base + $row * $row_height}]
-    incr moved
+    set home [expr {$y / $gcell}]
+    set candidates {}
+    for {set row 0} {$row < [llength $rows]} {incr row} {
+      set middle [expr {$row_base + $row * $row_height + $row_height / 2}]
+      if {$middle / $gcell == $home} {
+        lappend candidates [list [expr {abs($middle - $y)}] $row]
+      }
+    }
+    set box [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    set wanted_x [$box xMin]
+    lassign [lindex $areas [area_index $areas $wanted_x]] low high
+    set low [expr {$low + $halo}]
+    set high [expr {$high - $halo}]
+    set placed 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set row [lindex $candidate 1]
+      set x [free_slot [expr {[info exists taken($row)] ? $taken($row) : {}}] $low $high \
+        $wanted_x [expr {$width + 2 * $pad}] $site_width]
+      if {$x eq ""} continue
+      set x [expr {$x + $pad}]
+      $inst setOrient [lindex $rows $row 1]
+      $inst setLocation $x [lindex $rows $row 0]
+      lappend taken($row) [list [expr {$x - $pad}] [expr {$x + $width + $pad}]]
+      set placed 1
+      break
+    }
+    if {$placed} {
+      incr moved
+    } else {
+      incr stranded
+    }
+  }
+  if {$stranded} {
+    utl::warn FLW 995 "$stranded repeaters found no free site in their track's gcell"
   }
 
   foreach slice [lsort -integer [array names used]] {
