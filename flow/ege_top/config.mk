@@ -108,7 +108,7 @@ export SLICE_GRT_LEF = $(SLICE_RESULTS)/ege_slice_grt.lef
 # tenth round's result, skips the repair on those estimates and bounds
 # detailed routing to three rounds, so that its violations are listed rather
 # than waited for.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl

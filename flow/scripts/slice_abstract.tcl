@@ -76,6 +76,17 @@ if {$::env(ABSTRACT_CORNER) eq "slow"} {
     append twin_lower "    LAYER $layer ;\n      RECT 0 0 $width $height ;\n"
   }
   set twin [string map {"MACRO ege_slice\n" "MACRO ege_slice_grt\n" "END ege_slice\n" "END ege_slice_grt\n"} "$head$twin_lower  END\n$tail"]
+
+  # The supply pins' M6 straps lie on strap tracks, but the router takes a
+  # reserved track beside each as well. The top's grid is built on the slice's
+  # own LEF, so the twin leaves them out.
+  foreach rail {VDD VSS} {
+    set start [string first "  PIN $rail\n" $twin]
+    set stop [string first "  END $rail\n" $twin $start]
+    set pin [string range $twin $start $stop]
+    regsub -all {    PORT\n      LAYER M6 ;\n        RECT [^\n]*\n    END\n} $pin {} pin
+    set twin [string replace $twin $start $stop $pin]
+  }
   set output [open $::env(RESULTS_DIR)/ege_slice_grt.lef w]
   puts -nonewline $output $twin
   close $output

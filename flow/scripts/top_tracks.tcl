@@ -117,6 +117,32 @@ proc free_slot {taken low high x width site_width} {
   return ""
 }
 
+# Nets within the given number of gates before (input) or after (output) a
+# net, stopping at registers and macros
+proc gate_cone {net side depth} {
+  set cone [list $net]
+  set front [list $net]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if {$side eq "input" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+        set gate [$iterm getInst]
+        if {[[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} continue
+        foreach other [$gate getITerms] {
+          set wanted [expr {$side eq "input" ? [$other isInputSignal] : [$other isOutputSignal]}]
+          if {$wanted && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set cone [concat $cone $next]
+    set front $next
+  }
+  return $cone
+}
+
 proc assign_crossing_tracks {} {
   set block [ord::get_db_block]
   set spans [slice_spans]
@@ -143,6 +169,21 @@ proc assign_crossing_tracks {} {
     if {[llength $ids] != 2} continue
     net_union {*}$ids
     lappend movable $inst
+  }
+
+  # A station register passes its signal on at the same height: the nets
+  # within three gates before it and two after it belong to one signal.
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_(r|ar|tile)_(west|mid|east)_\d+/out_(data|beat)\\?\[\d+\\?\]} [$inst getName]]} continue
+    set output [$inst findITerm QN]
+    set data [$inst findITerm D]
+    if {$output eq "NULL" || $data eq "NULL" || [$output getNet] eq "NULL" || [$data getNet] eq "NULL"} continue
+    set cone [concat [gate_cone [$data getNet] input 3] [gate_cone [$output getNet] output 2]]
+    foreach net $cone {
+      if {[info exists ::track_parent([$net getId])] && [llength [$net getITerms]] < 8} {
+        lappend station_nets([$inst getId]) [$net getId]
+      }
+    }
   }
 
   # slices crossed and the fixed ends of each signal
@@ -175,6 +216,26 @@ proc assign_crossing_tracks {} {
         lappend crossed($root) $index
       }
       incr index
+    }
+  }
+
+  foreach id [array names station_nets] {
+    set roots {}
+    foreach net $station_nets($id) {
+      set root [net_root $net]
+      if {[info exists crossed($root)] && $root ni $roots} {
+        lappend roots $root
+      }
+    }
+    set target [lindex $roots 0]
+    foreach root [lrange $roots 1 end] {
+      set ::track_parent($root) $target
+      lappend crossed($target) {*}$crossed($root)
+      unset crossed($root)
+      if {[info exists ends($root)]} {
+        lappend ends($target) {*}$ends($root)
+        unset ends($root)
+      }
     }
   }
 
@@ -223,7 +284,7 @@ proc assign_crossing_tracks {} {
     }
   }
 
-  # Repeaters onto free sites of a row whose middle lies in the global
+  # Repeaters onto free sites of a row whose pins lie wholly in the global
   # router's gcell of their track, so that no gcell over a slice gets more
   # wires than it has reserved tracks. Each keeps 0.3 um free on both sides
   # for a larger drive.
@@ -238,6 +299,7 @@ proc assign_crossing_tracks {} {
   set row_base [lindex $rows 0 0]
   set gcell [expr {round(0.57 * $dbu)}]
   set pad [expr {round(0.3 * $dbu / $site_width) * $site_width}]
+  set pin_margin [expr {round(0.027 * $dbu)}]
   foreach inst [$block getInsts] {
     if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [is_repeater $inst]} continue
     set box [$inst getBBox]
@@ -262,8 +324,9 @@ proc assign_crossing_tracks {} {
     set home [expr {$y / $gcell}]
     set candidates {}
     for {set row 0} {$row < [llength $rows]} {incr row} {
-      set middle [expr {$row_base + $row * $row_height + $row_height / 2}]
-      if {$middle / $gcell == $home} {
+      set bottom [expr {$row_base + $row * $row_height}]
+      set middle [expr {$bottom + $row_height / 2}]
+      if {($bottom + $pin_margin) / $gcell == $home && ($bottom + $row_height - $pin_margin) / $gcell == $home} {
         lappend candidates [list [expr {abs($middle - $y)}] $row]
       }
     }
