@@ -102,15 +102,13 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SLICE_GRT_LEF = $(SLICE_RESULTS)/ege_slice_grt.lef
-# The reserved tracks over the slices are 85% used by the bus plan, and the
-# global router's overflow over them went from 27,399 to 21,914 in ten
-# rounds and back up to 30,847 by the fifteenth. This first pass keeps the
-# tenth round's result, skips the repair on those estimates and bounds
-# detailed routing to three rounds, so that its violations are listed rather
-# than waited for.
+# Every wire over a slice has a reserved track of its own (top_tracks.tcl),
+# so the global router only has to keep to it. The routes are kept with
+# what overflow 30 rounds leave, the repair on their estimates is skipped
+# (top_global_route.tcl), and detailed routing stops after 20 rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_post.tcl
 

@@ -23,16 +23,21 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on the global routes
-global_route -start_incremental
-repair_design_helper
-repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-settle_cells
-detailed_placement
-utl::info FLW 994 "placement violations [check_placement -verbose]"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+# repair_design on the global routes of run top_r5 had not finished its first
+# pass over 72,238 nets after 15 minutes, so SKIP_INCREMENTAL_REPAIR leaves
+# the repair to an ECO on the routed top.
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  settle_cells
+  detailed_placement
+  utl::info FLW 994 "placement violations [check_placement -verbose]"
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+}
 
 estimate_parasitics -global_routing
 report_tns

@@ -244,8 +244,15 @@ proc assign_crossing_tracks {} {
   set first [expr {round(0.016 * $dbu)}]
   set pitch [expr {round(0.192 * $dbu)}]
   set count [expr {([[$block getDieArea] yMax] - $first) / $pitch + 1}]
+  # The clk spine and ring_clk's trunk cross the slices at mid-height (90.6
+  # to 93.6 um in run top_r6), so the tracks within 4 um of it stay free.
+  set middle [expr {[[$block getDieArea] yMax] / 2}]
+  set clock_band [expr {round(4.0 * $dbu)}]
   for {set track 0} {$track < $count} {incr track} {
     set busy($track) -1
+    if {abs($first + $track * $pitch - $middle) <= $clock_band} {
+      set busy($track) 1000
+    }
   }
   set signals {}
   foreach root [array names crossed] {
