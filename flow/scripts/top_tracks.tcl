@@ -245,13 +245,43 @@ proc assign_crossing_tracks {} {
   set pitch [expr {round(0.192 * $dbu)}]
   set count [expr {([[$block getDieArea] yMax] - $first) / $pitch + 1}]
   # The clk spine and ring_clk's trunk cross the slices at mid-height (90.6
-  # to 93.6 um in run top_r6), so the tracks within 4 um of it stay free.
+  # to 93.6 um in run top_r6), so the tracks within 3 um of it stay free.
   set middle [expr {[[$block getDieArea] yMax] / 2}]
-  set clock_band [expr {round(4.0 * $dbu)}]
+  set clock_band [expr {round(3.0 * $dbu)}]
   for {set track 0} {$track < $count} {incr track} {
     set busy($track) -1
     if {abs($first + $track * $pitch - $middle) <= $clock_band} {
       set busy($track) 1000
+    }
+  }
+
+  # The global router takes a track for the top's vias onto each M6 supply
+  # strap of the slices, so each gcell that holds a strap gets one wire less.
+  set gcell [expr {round(0.57 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set slice_master [$inst getMaster]
+      break
+    }
+  }
+  foreach mterm [$slice_master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        set strap [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest -1
+        for {set track 0} {$track < $count} {incr track} {
+          set y [expr {$first + $track * $pitch}]
+          if {$y / $gcell != $strap / $gcell || $busy($track) > 0} continue
+          if {$nearest < 0 || abs($y - $strap) < abs($first + $nearest * $pitch - $strap)} {
+            set nearest $track
+          }
+        }
+        if {$nearest >= 0} {
+          set busy($nearest) 1000
+        }
+      }
     }
   }
   set signals {}
@@ -304,7 +334,6 @@ proc assign_crossing_tracks {} {
   set row_height [$site getHeight]
   set site_width [$site getWidth]
   set row_base [lindex $rows 0 0]
-  set gcell [expr {round(0.57 * $dbu)}]
   set pad [expr {round(0.3 * $dbu / $site_width) * $site_width}]
   set pin_margin [expr {round(0.027 * $dbu)}]
   foreach inst [$block getInsts] {
