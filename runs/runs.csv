@@ -11,3 +11,4 @@ top_p5,ege_top,placement (make top-place with the routed slice views; scan stitc
 top_c1,ege_top,clock tree (project spine; repair at both corners; 11589 hold buffers),2.5,0.0,9.1,,,,,top_cts.rst
 top_r1,ege_top,global route (10 rounds; congestion allowed) then final stage without signal wiring,,,,457785,,,,top_route.rst
 slice_r3,ege_slice,detailed route (make slice-final at d658e7d; arrays mapped before synthesis; stopped at 13 violations),2.9,0.0,14.6,0,13,,,slice_route.rst
+slice_r4,ege_slice,detailed route (make slice-final at 3f68372; row-end M5 pairs and SRAM clock leaves; 20 violations after six passes; rip-up reroute stopped at 28),3.2,0.0,14.9,0,28,,,slice_route.rst

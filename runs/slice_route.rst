@@ -138,3 +138,122 @@ the first pass to 13 after the sixth and stayed at 13 through the next pass of
 20 minutes, and the run was stopped after 2 h 38 min to leave the machine to
 the sign-off and CI runs. It has no GDS, so the slice's sign-off figures and
 its ``rtl`` row stay those of ``slice_r2``.
+
+Fourth routing
+--------------
+
+Run ``slice_r4`` is ``make slice-final slice-views`` at commit 3f68372 on 6
+threads, in a build folder of its own, with fixes for the two physical
+failures of ``slice_r2``. Synthesis is that of ``slice_r3`` (36,805 cells).
+
+The worst drop of ``slice_r2`` was not in the SRAM. Its worst
+cells all sat in rows 116 and 117, just west of the south-east staging half's
+halo, and the drop fell from 1.06% at the row end (x = 80.3 um) to 0.71% two
+microns west of it::
+
+    7.45 mV 1.064%  clkbuf_leaf_142_clk_regs  79.542 31.86
+    7.40 mV 1.057%  FILLER_117_1485           80.217 31.86
+    6.71 mV 0.959%  FILLER_117_1455           79.164 31.86
+    5.00 mV 0.714%  FILLER_117_1433           77.976 31.86
+
+The core M5 straps are cut at the halo, so the rows beside that SRAM end
+about 4.2 um past the last strap pair (x = 75.84 to 76.15 um), and their M1
+and M2 rails hang from one side. The leaf buffer at the end of that rail
+drove the staging half's two clock pins as well as 16 flops. On the west side
+the same rows end 0.7 um from a pair. ``slice_pdn.tcl`` now gives every row
+end beside an SRAM halo that lies more than half a pitch (2.7 um) from a pair
+a pair of its own, just inside the row. That adds two pairs, at x = 79.89 um
+beside the south-east staging half and at x = 18.76 um beside the north-west
+directory bank::
+
+    [INFO FLW-0932] M5 pair at 18.820 um beside u_lookup/u_bank0/u_ram, 3.18 um of rail before
+    [INFO FLW-0932] M5 pair at 79.948 um beside u_staging/u_rf_low/u_rf, 4.15 um of rail before
+
+Nothing changes on M6, so the reserved and lane tracks stay as they were.
+
+The clock-pin slew came from the same SRAM hook-up. After the tree,
+``slice_back_cts_post.tcl`` hung each SRAM's clock pins on the nearest
+register leaf. The leaf that got the south-west staging half
+(``clkbuf_leaf_236_clk_regs``) then drove two SRAM pins 14.8 um away and 16
+flops spread over 30 um, and every pin over 60 ps at typical was on it. Timed
+again on the routed database (typical libraries, the flow's SPEF)::
+
+    64.3 u_fetch/fill_r_data[3]$_SDFF_PN0_/CLK <- clkbuf_leaf_236_clk_regs/Y
+    60.4 u_staging/u_rf_high/u_rf/rclk          <- clkbuf_leaf_236_clk_regs/Y
+    69.9 clkbuf_leaf_11_clk/A                    <- clkbuf_1_1__f_clk/Y
+
+The last line is a trunk net. Sign-off does not count the tree's buffer inputs
+among its 7,191 clock pins, but the flow's own report does. Each SRAM now gets
+a BUFx12 leaf of its own at the end of the row beside its clock pins, driven
+from the net that drives the nearest register leaf, so it sits at the same
+depth as the flops. A tree net that is still over its target at the slow
+corner on placement estimates is split afterwards: a twin of its driver takes
+the half of its pins away from the driver. The targets are 70 ps at a clock
+pin and 50 ps at a buffer input. Against the routed figures of ``slice_r2``
+the estimates were close at the leaves (88.8 estimated, 88.4 routed at the
+slow corner, 64.3 at typical) and 13 ps low on the trunk, so the targets
+come to about 51 and 55 ps at typical. On this run's tree::
+
+    [INFO FLW-0973] u_staging/u_rf_high/u_rf clock pins on clkbuf_sram_2, beside clkbuf_leaf_231_clk_regs (16.6 um away)
+    [INFO FLW-0973] u_staging/u_rf_low/u_rf clock pins on clkbuf_sram_3, beside clkbuf_leaf_145_clk_regs (6.3 um away)
+    [INFO FLW-0974] clkbuf_1_0__f_clk split at 71.6 ps: 5 of 9 pins to clkbuf_split_0
+
+A first try of the hook stopped at once, because the flow clears
+``MACRO_ROWS_HALO_X`` before the tree stage. The buffer's place now comes from
+the rows themselves. After the tree and its repair the slice was at +3.2 ps
+setup and +14.9 ps hold with estimated parasitics, and global routing had no
+overflow (M6 at 16%, 309 hold buffers, -5.0 ps setup on its estimates before
+the detailed route).
+
+Detailed routing did not finish. The router went from 15,805 violations after
+the first pass to 20 after the sixth, in 1 h 48 min. Eight of the 20 involved
+the roots of the tag clock gates (``clknet_0_u_lookup/u_tags/...tag_clk``),
+as the 13 of ``slice_r3`` did, and nine a supply rail::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_0_u_lookup\/u_tags\/g_set\[24\].g_way\[0\].tag_clk net:u_lookup/u_tags/_1363_
+    violation type: Metal Spacing
+        srcs: net:clknet_0_u_lookup\/u_tags\/g_set\[18\].g_way\[1\].tag_clk net:VSS
+
+The hook then ripped up the 16 nets named and called the router again. That
+was a mistake in the plan. The router does not take the call as an ECO: it
+redid pin access and went through the whole design again, 15.6 minutes for
+its first pass alone, with 371 violations after it, then 76, 44, 29 and 29.
+Its stubborn-tile pass was still at 28 after 17 minutes when the run was
+stopped, 3 h 14 min into the routing stage, because a second rip-up round
+would have run past the time left. The run has no routed database, no GDS
+and no views, and was not signed off.
+
+What the run does show is the clock tree. Timed at typical on the global
+routes (``estimate_parasitics -global_routing``), which read 5 to 7% above
+the routed figures in ``slice_r2``::
+
+    slice_r2  73.5 clkbuf_leaf_11_clk/A, 69.0 u_fetch/fill_r_data[3]$_SDFF_PN0_/CLK; 31 of 8,040 tree pins over 55 ps
+    slice_r4  38.9 u_lookup/u_tags/g_set[25].g_way[1].entry[10]$_DFF_P_/CLK; 0 of 8,005 over 55 ps
+
+Part of that comes from the tree itself, which the builder shaped differently
+on this placement, so the routed figure must still be measured. The new grid
+was checked only for its shapes (both pairs drawn, 812 via shapes on the VDD one at
+x = 80.1 um). Its drop needs the routed slice and sign-off's activity, since
+a vectorless run of the flow's own analysis put the worst drop on the CRC
+logic in both runs, where sign-off had found 0.16%.
+
+================================  ===========  ======================
+Figure                            slice_r2     slice_r4
+================================  ===========  ======================
+Setup WNS, SS, after the tree     +3.2 ps      +3.2 ps (estimated)
+Hold WNS, after the tree          +14.5 ps     +14.9 ps (estimated)
+Global-route overflow             0            0
+Worst tree pin, TT, global route  73.5 ps      38.9 ps
+Worst clock pin, TT, routed       64.3 ps      not routed
+Worst VDD drop (sign-off)         1.06%        not run
+Violations after six passes       5            20
+Detailed route                    1 h 41 min   stopped after 3 h 14 min
+================================  ===========  ======================
+
+Two changes follow, and neither has run yet. The rip-up hook is gone, since
+a second call of the router costs about as much as the first, and the router
+has its stock number of passes back. The 128 tag clock nets (the 64 gates'
+outputs and the roots below them) lose the tree builder's non-default rule
+before global routing (``slice_back_grt_pre.tcl``), because their doubled
+spacing is where ``slice_r3`` and this run stalled.

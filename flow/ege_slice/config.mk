@@ -89,8 +89,3 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_back_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_back_grt_post.tcl
-# The third routed run sat at 13 violations from its fifth pass on, at 13 to
-# 20 minutes a pass. The router stops after five passes here, and the hook
-# rips up and reroutes the nets of whatever is left.
-export DETAILED_ROUTE_END_ITERATION = 5
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_back_drt_post.tcl

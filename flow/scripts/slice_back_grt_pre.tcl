@@ -34,3 +34,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 977 "$lanes lane nets kept as built"
+
+# Tag clock roots on default rules
+# The doubled spacing that the tree builder gives the roots of the 64 tag
+# clock gates cannot be met between the packed gates. Detailed routing sat
+# at 13 and then 20 violations there, eight of the 20 on those nets.
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || ![string match *tag_clk [$net getName]]} continue
+  $net setNonDefaultRule NULL
+  incr relaxed
+}
+utl::info FLW 936 "$relaxed tag clock nets on default rules"
