@@ -112,7 +112,8 @@ dict for {key pins} $groups {
 # pins away from the driver. The targets are 70 ps at a clock pin and 50 ps
 # at a tree buffer's input. In the second routed run the routed slew at
 # typical was 0.73 times the estimate at the clock pins and 1.09 times on the
-# trunk, whose wires the estimates undercount, so both come to about 52 ps.
+# trunk, whose wires the estimates undercount, so they come to about 51 and
+# 55 ps.
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
