@@ -12,3 +12,8 @@ top_c1,ege_top,clock tree (project spine; repair at both corners; 11589 hold buf
 top_r1,ege_top,global route (10 rounds; congestion allowed) then final stage without signal wiring,,,,457785,,,,top_route.rst
 slice_r3,ege_slice,detailed route (make slice-final at d658e7d; arrays mapped before synthesis; stopped at 13 violations),2.9,0.0,14.6,0,13,,,slice_route.rst
 slice_r4,ege_slice,detailed route (make slice-final at 3f68372; row-end M5 pairs and SRAM clock leaves; 20 violations after six passes; rip-up reroute stopped at 28),3.2,0.0,14.9,0,28,,,slice_route.rst
+top_r2,ege_top,global route trials on the clock-tree database of top_c1 (repeaters onto reserved tracks; twin without M5 obstruction),,,,22458,,,,top_route.rst
+top_r3,ege_top,placement at density 0.60 with reserved tracks after global placement; clock tree; global route 10 rounds,-37.0,,13.2,16874,,,,top_route.rst
+top_r4,ege_top,repeaters at both ends of every crossing (7130) fixed on their tracks; clock tree; global route 10 rounds,-6.3,,13.5,16906,,,,top_route.rst
+top_r5,ege_top,station registers share their signal's track (1414 signals); global route 10 rounds,-19.9,,14.6,9629,,,,top_route.rst
+top_r6,ege_top,repeater pins wholly in their track's gcell; twin without M6 supply straps; global route 10 rounds,-29.4,,14.7,5101,,,,top_route.rst

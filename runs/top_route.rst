@@ -101,3 +101,81 @@ powered up released saw no edge and kept its state until that edge, where a
 slice's assertion sampled it. The bench now drops both resets just after time
 0, and ``--only gatesim`` passed 24 of 24. The rest stand in
 ``signoff/pending``.
+
+Second pass: the reserved tracks
+--------------------------------
+
+The first pass's diagnosis was wrong in its cause. The router's own resource
+table shows it: with the twin in place M6 had 2,152,216 units of gcell
+capacity before any adjustment, against 4,233,642 with the slices taken out
+of a trial database. The router halved M6 over every slice before the 40%
+adjustment and left one track a gcell (0.57 um, three reserved tracks) over
+the slices. Trials on the clock-tree database of ``top_c1`` (run ``top_r2``)
+found the cause in the twin's M5 obstruction::
+
+    twin of the slice (global routing only)       M6 capacity   after adjustment
+    M1 to M5 covered (first pass)                 2,152,216     625,026
+    the same without its M6 supply pins           2,238,785     625,163
+    M1 to M4 covered, M5 blocked by the top       4,137,553     1,395,303
+    no slices                                     4,233,642     1,426,547
+
+The twin now covers M1 to M4 only, and the top closes M5 over each slice with
+a routing blockage for the global route alone. On the same database, with the
+repeaters moved onto tracks, the overflow after ten rounds fell from 453,957
+to 22,458.
+
+What was left lay over the slices, where gcells carried four wires against
+three tracks, and at the channels 3|4 and 4|5, whose stations packed the band
+of the slice pins at 70 to 78% and spilled vertical wiring over the slices.
+Each later run changed one cause found in the congestion report of the one
+before it and was judged at global route:
+
+=========  ==============================================================  =========  ==========
+Run        Change                                                          Overflow   Gcell sum
+                                                                           (final)    (round 10)
+=========  ==============================================================  =========  ==========
+top_r3     placed again at density 0.60 (west block 81 to 88% after the    16,874
+           tree's hold buffers); one reserved track per signal, its
+           repeaters moved onto it after global placement
+top_r4     a repeater in the area at each end of every crossing (7,130     16,906
+           in all), on its track before global placement and fixed; 816
+           of 5,201 crossing wires had had their ends in different gcells
+top_r5     a station register's input and output share one track (2,017    9,629
+           signals become 1,414), so the stations' bits line up with
+           their wires; no vertical overflow over the slices is left
+top_r6     repeaters only in rows whose pins lie wholly in their track's              5,101
+           gcell; the twin without its M6 supply straps, each of which
+           cost the router a reserved track
+top_r8     tracks near mid-height left to the clocks, one fewer in each    9,874      3,991
+           gcell with a supply strap (below)
+=========  ==============================================================  =========  ==========
+
+"Overflow (final)" is the router's own total after ten rounds and layer
+assignment (``GRT-0096``), "gcell sum" the sum over the 2D congestion report
+of the tenth round. ``top_r6`` was stopped before its final report.
+
+In ``top_r6`` every overflowing gcell over a slice that was looked at held
+its own three wires and one more from a row nearby, moved there by the
+router. Two kinds of wire take M6 over the slices without a track from the
+assignment: the clk spine and ring_clk's trunk, which cross at mid-height
+(90.6 to 93.6 um, 21 clock nets in all), and the top's vias onto the slices'
+M6 supply straps, where the router counts one track fewer. Run ``top_r8``
+leaves the tracks within 3 um of mid-height free and one track fewer in
+every gcell that holds a supply strap (``top_r7``, with the clock band only,
+was stopped before its tenth round)::
+
+    top_r8   round 10     2D overflow 3,991 on 2,922 gcell edges
+             round 15     2D overflow 11,341
+             round 10, over the slices: 1,891 edges, most with four wires
+             on three tracks; west block: 740 edges
+             ten rounds   GRT-0096 total 9,874 (M6 5,719, M5 1,788)
+
+The rounds after the tenth undid the gain, as in the first pass, so the flow
+keeps ten rounds.
+
+Several runs of the global-route stage were stopped by killing the make that
+ran them, which left their router processes running in the same folder until
+23:27 (six of them). Their congestion reports overwrote one another, so the
+figures above are only those written while a run had the folder to itself:
+``top_r3`` and ``top_r6`` up to their tenth round, ``top_r5`` in a folder of
+its own, and ``top_r8`` from its tenth round on.

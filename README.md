@@ -18,24 +18,27 @@ and the lanes across the middle on M6.
 **Status: not signed off.** The RTL is frozen at commit `450c89d`; nothing
 under `rtl/` has changed since. The slice is routed, has GDS and its hand-off
 views, and its whole sign-off run (`slice_r2`, 24 groups passed) fails only
-where `signoff/pending` says. A third slice run (`slice_r3`), whose synthesis
-keeps every register pairable with the RTL, was stopped in detailed routing
-at 13 violations. The
-top went through placement, scan stitching and its clock tree, but global
-routing over the slices did not converge, so its first GDS has no signal
-wiring and its sign-off run fails every check that needs routing. The open
-items are these, and each has a row in `signoff/pending`:
+where `signoff/pending` says. The slice flow at HEAD (synthesis that keeps
+every register pairable, row-end M5 pairs beside the SRAM halos, an own clock
+leaf for each SRAM) has not produced a GDS: `slice_r3` and `slice_r4` were
+stopped in detailed routing at 13 and 28 violations. The top's GDS of record
+is still that of `top_r1`, without signal wiring, and its sign-off run fails
+every check that needs routing. The open items are these, and each has a row
+in `signoff/pending`:
 
-- Top routing: the bus plan uses 803 of the 945 reserved M6 tracks over
-  slice 0, and the global router did not find them (457,785 of overflow, run
-  `top_r1` in `runs/top_route.rst`). The crossings are to be drawn as fixed M6
-  wires from the plan's track assignment.
-- Top floorplan: its lowest VSS rail lies on the die edge, as the slice's did
-  before `slice_r2`, and the top was placed against the first routed slice's
-  views, whose supply pins have since changed. Both are fixed by the top's
-  next floorplan.
+- Top routing: the global router had halved M6 over the slices (its twin of
+  the slice covered M5); with that fixed, every crossing on a reserved track
+  of its own between fixed repeaters, and the stations lined up with their
+  tracks, the global-route overflow after ten rounds fell from 457,785 to
+  9,874 (run `top_r8` in `runs/top_route.rst`). Detailed routing of that run is recorded
+  there; it is not clean.
+- Top floorplan: its lowest VSS rail lies on the die edge. The core cannot
+  start a row up because the slices fill the die's height, and the detailed
+  placer fails once the lowest row is removed; a die one row taller with the
+  slices at y = 0.32 um is the next step.
 - The slice's worst static drop is 1.06% of VDD against its 1% share, and eight
-  clock pins of one leaf reach 64.3 ps of slew at typical against 60 ps.
+  clock pins of one leaf reach 64.3 ps of slew at typical against 60 ps
+  (`slice_r2`); the fixes are in the slice flow and wait for a routed run.
 - The top stitches its own scan flops between the slices, which the RTL does
   not describe, so the RTL and equivalence checks see 22 slice `scan_in` pins
   rewired.
