@@ -144,12 +144,23 @@ band between the SRAM rows.
 Two placements of a lane meet across a channel at the same height, so a signal
 that stays on lanes needs only a short M6 jumper in the channel and no
 repeater. A signal on a reserved track gets a repeater in every channel it
-crosses, except in a channel where it has its station. No unbuffered top
-segment is then longer than one slice pitch (102.384 um). A signal that moves
-between a lane and a reserved track does so in a channel, through that
-channel's repeater. By this rule we estimated about 4,400 repeaters. The
-placed top has 3,230 (run ``top_p4``), mostly because the channel next to a
-slice pin gets none.
+crosses and in the area at each end of each crossing, so every top wire over
+a slice runs between two repeaters and no unbuffered top segment is longer
+than one slice pitch (102.384 um). A signal that moves between a lane and a
+reserved track does so in a channel, through that channel's repeater. The
+placed top has 7,130 repeaters (run ``top_r8``).
+
+Each signal keeps one reserved track over its whole run, and a station
+register passes its signal on at the same height, so a signal crosses every
+slice in a straight M6 line and turns only where it meets its pins. The flow
+gives out the tracks before global placement, nearest first to the height of
+the signal's pins, and fixes each repeater on a row whose pins lie in its
+track's gcell of the global router (0.57 um, three reserved tracks). The
+tracks within 3 um of mid-height stay free for the clock trunks, and every
+gcell that holds one of the slice's M6 supply straps gives up one track to
+the top's vias onto it. Over slice 1, the fullest position, 826 of the 945
+tracks are used (run ``top_r8``), more than the 803 of the plan. Where the
+23 extra signals come from has not been traced yet.
 
 
 Buses

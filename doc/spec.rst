@@ -513,8 +513,10 @@ stations. One repeater per top M6 wire in every channel that it crosses,
 outside its own station channel, adds about 4,400 cells with the lane
 assignment of the bus plan. That makes about 30,200 against the ceiling of
 32,000 and leaves about 1,800 for the clock tree, hold buffers, port buffers
-and repair. The placed top has 3,230 repeaters (run ``top_p4``), fewer than
-estimated, mostly because the channel next to a slice pin gets none.
+and repair. The placed top has 7,130 repeaters (run ``top_r8``), more than
+estimated, because every crossing now also has a repeater in the area at each
+of its ends, so that its wire over the slice runs between two fixed repeaters
+on its track.
 
 
 Floorplan
