@@ -179,3 +179,25 @@ ran them, which left their router processes running in the same folder until
 figures above are only those written while a run had the folder to itself:
 ``top_r3`` and ``top_r6`` up to their tenth round, ``top_r5`` in a folder of
 its own, and ``top_r8`` from its tenth round on.
+
+Two changes that were tried and taken back
+------------------------------------------
+
+The lowest VSS rail of the top lies on the die edge, where pdngen drops its
+vias (``grid`` in the first pass). Starting the core one row up stops the
+floorplan (``IFP-0002``: a slice does not fit the core), since the slices fill
+the die's height. Removing the lowest row after the floorplan left the
+detailed placer unable to legalize (``DPL-0006``, site alignment, on every
+cell it moved, and ``DPL-0017`` in a trial), while the same database with the
+row put back legalized. Moving the core's edge up by a row after the floorplan
+let the placer legalize, but global placement then stops (``GPL-0119``: a
+slice is taller than the core). The top's floorplan is therefore as before,
+and the row stays in ``signoff/pending``.
+
+On the placement of ``top_r4`` the clock arrivals with the first delay buffers
+were about 800 ps in the west block and channel 3|4 but 903 ps in channel 4|5
+and the east block. A tree without the delay buffers of those two areas
+(``TAP_DELAYS`` 5 0 and 8 0) ended at -120 ps of setup, and hold repair
+stopped at its buffer limit (``RSZ-0060``, 12,757 buffers), so the delays went
+back to 5 and 4 buffers. The spread is open; flat timing on the routed top is
+to settle it.
