@@ -17,3 +17,4 @@ top_r3,ege_top,placement at density 0.60 with reserved tracks after global place
 top_r4,ege_top,repeaters at both ends of every crossing (7130) fixed on their tracks; clock tree; global route 10 rounds,-6.3,,13.5,16906,,,,top_route.rst
 top_r5,ege_top,station registers share their signal's track (1414 signals); global route 10 rounds,-19.9,,14.6,9629,,,,top_route.rst
 top_r6,ege_top,repeater pins wholly in their track's gcell; twin without M6 supply straps; global route 10 rounds,-29.4,,14.7,5101,,,,top_route.rst
+top_r8,ege_top,tracks near mid-height kept for clocks and one fewer per supply-strap gcell; global route 10 rounds; detailed route 2 passes; GDS merged with slice_r2 (routed timing; slow corner),-146.4,-18967.3,-6.3,9874,11502,,,top_route.rst

@@ -201,3 +201,47 @@ and the east block. A tree without the delay buffers of those two areas
 stopped at its buffer limit (``RSZ-0060``, 12,757 buffers), so the delays went
 back to 5 and 4 buffers. The spread is open; flat timing on the routed top is
 to settle it.
+
+Detailed routing of top_r8
+--------------------------
+
+The global routes of ``top_r8`` (ten rounds, overflow 9,874) went through
+detailed routing with the limit lowered to two passes for this session (the
+flow's setting is 20), 46 minutes on 10 threads and 22 GB::
+
+    [INFO DRT-0199]   Number of violations = 48529.     (first pass)
+    [INFO DRT-0199]   Number of violations = 11502.     (second pass)
+
+    area          violations
+    west block    9,118
+    channels      1,284
+    over slices   947
+    east block    153
+
+    Lef58EolKeepOut 4,588   Short 2,574   Metal Spacing 1,990
+    Lef58SpacingEndOfLine 1,096   Lef58CutSpacingTable 868
+
+The crossings over the slices route nearly clean. Four fifths of what is left
+lies in the west block, 35 um wide, which holds 24,400 cells at 55% and took
+the most vertical overflow at global route (740 gcell edges at round 10). The
+west block is the next floorplan change: wider, or its logic spread into the
+channel beside it.
+
+Its final stage wrote the database, parasitics and netlist and then stopped
+in the flow's own drop analysis (``PSM-0069``: check connectivity failed on
+VSS, the die-edge rail of ``signoff/pending``). The GDS was merged from that
+database with the GDS of ``slice_r2`` (the flow's ``do-gds``, 163 MB). The route
+report (``top_back_report.tcl``, slow corner, extracted parasitics) gives::
+
+    func   setup WNS   -146.4  TNS   -18967.3  hold WNS    -6.3
+    shift  setup WNS    208.9  TNS        0.0  hold WNS    24.9
+
+The global-route repair was skipped and the second detailed-route pass left
+shorts and detours in the west block, so setup is 123 ps worse than after the
+tree (-23.6 ps). The fast corner was not reported, and the report's section
+on clk arrivals at the slice pins prints its times in the wrong unit (a
+second scaling to picoseconds), so it is not quoted. No sign-off run was made
+on this top.
+
+.. image:: img/top_route8.png
+   :width: 700

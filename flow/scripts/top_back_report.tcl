@@ -55,7 +55,13 @@ foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock =
   lappend top_flops [list $x [get_property $pin arrival_max_rise]]
 }
 puts $report "clk arrival: slice pin, slice pin plus view insertion (min max), top registers within 12 um of the slice (min max)"
-foreach inst [lsort [get_full_name [get_cells u_slice_*]]] {
+set slices {}
+foreach cell [get_cells u_slice_*] {
+  if {[[$block findInst [get_full_name $cell]] getMaster] eq [[ord::get_db] findMaster ege_slice]} {
+    lappend slices [get_full_name $cell]
+  }
+}
+foreach inst [lsort $slices] {
   set pin [get_pins $inst/clk]
   set arrival [get_property $pin arrival_max_rise]
   set box [[$block findInst $inst] getBBox]

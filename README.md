@@ -11,9 +11,13 @@ with shared logic at the west end (`ege_top`), built in ASAP7 at 1.125 GHz
 
 <img src="runs/img/slice_route2.png" width="240" alt="routed ege_slice">
 
-The picture is the routed slice of run `slice_r2` (90.72 x 181.44 um): the
+<img src="runs/img/top_route8.png" width="720" alt="routed ege_top, run top_r8">
+
+The pictures are the routed slice of run `slice_r2` (90.72 x 181.44 um): the
 directory banks in the north corners, the staging halves in the south corners,
-and the lanes across the middle on M6.
+and the lanes across the middle on M6; and the routed top of run `top_r8`
+(867.024 x 181.44 um), whose crossings run over the slices on M6 between the
+repeaters in the channels.
 
 **Status: not signed off.** The RTL is frozen at commit `450c89d`; nothing
 under `rtl/` has changed since. The slice is routed, has GDS and its hand-off
@@ -21,17 +25,20 @@ views, and its whole sign-off run (`slice_r2`, 24 groups passed) fails only
 where `signoff/pending` says. The slice flow at HEAD (synthesis that keeps
 every register pairable, row-end M5 pairs beside the SRAM halos, an own clock
 leaf for each SRAM) has not produced a GDS: `slice_r3` and `slice_r4` were
-stopped in detailed routing at 13 and 28 violations. The top's GDS of record
-is still that of `top_r1`, without signal wiring, and its sign-off run fails
-every check that needs routing. The open items are these, and each has a row
-in `signoff/pending`:
+stopped in detailed routing at 13 and 28 violations. The top is routed for
+the first time (`top_r8`, picture above) and has GDS, with 11,502
+detailed-route violations left after two passes (9,118 of them in the west
+block) and -146.4 ps of setup at the slow corner. No sign-off run was made on
+it, so the top's sign-off run of record is still that of the unrouted
+`top_r1`. The open items are these, and each has a row in `signoff/pending`:
 
 - Top routing: the global router had halved M6 over the slices (its twin of
   the slice covered M5); with that fixed, every crossing on a reserved track
   of its own between fixed repeaters, and the stations lined up with their
   tracks, the global-route overflow after ten rounds fell from 457,785 to
-  9,874 (run `top_r8` in `runs/top_route.rst`). Detailed routing of that run is recorded
-  there; it is not clean.
+  9,874 (run `top_r8` in `runs/top_route.rst`). Its detailed routing is not
+  clean: four fifths of what is left lies in the west block (35 um wide, 55%
+  utilization), which is to be widened.
 - Top floorplan: its lowest VSS rail lies on the die edge. The core cannot
   start a row up because the slices fill the die's height, and the detailed
   placer fails once the lowest row is removed; a die one row taller with the
@@ -56,7 +63,7 @@ of CI.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +5.9 ps setup at SS, +2.3 ps hold at FF, both modes met | `slice_r2` at `3c1f36a` (extracted, sign-off) |
-| Core clock, top | 888 ps | +2.5 ps setup and +9.1 ps hold after the clock tree, not routed | `top_c1` at `638666c` (estimated parasitics) |
+| Core clock, top | 888 ps | -146.4 ps setup and -6.3 ps hold at SS, routed with 11,502 violations left (+2.5 and +9.1 ps after the tree in `top_c1`) | `top_r8` at `5f2310d`, two detailed-route passes (extracted by the flow, not sign-off) |
 | Registers across a slice boundary | within 30 ps | slice pins 548 to 568 ps, area registers 773 to 797 ps, slices' own trees 190 to 253 ps after their pins; flat timing not run on a routed top | `top_cts_b4` at `638666c` |
 | Ring clock | 5 ns, asynchronous | met in the slice | `slice_r2` at `3c1f36a` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
