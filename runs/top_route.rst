@@ -245,3 +245,19 @@ on this top.
 
 .. image:: img/top_route8.png
    :width: 700
+
+A partial sign-off run on ``top_r8`` (``signoff run signoff/ege_top.toml
+--only parasitics,slack,routing -j 8``, 12 minutes, no sign-off by its own
+terms) extracted the routed top and connected every net::
+
+    parasitics   extraction passes (its pending row, kept from the unrouted
+                 top, was removed)
+    slack        setup/func/SS -146.43 ps, 313 of 21,953 endpoints,
+                 u_index_port/count_q[0] to u_resolve/g_lane[0].read_row_base_q[0]
+                 hold/func/FF -12.3 ps, 4 endpoints, u_slice_3/scan_out[3] to
+                 u_ar_mid_7/out_data[15] (SI)
+    routing      0 of 71,565 signal nets open; 34 of 38 rule items fail
+                 (Lef58EolKeepOut on M2 to M4 among them)
+
+The rest of the top's groups (drc, lvs, grid, ir, the checks of function)
+were not run on this top.
