@@ -3,7 +3,7 @@ Mistle-EGE integration notes
 
 Mistle-EGE is delivered as one hard block, ``ege_top``, meant to sit as a
 strip between the memory controllers on its west side and the compute array on
-its east side. It is 867.024 um long and 181.44 um tall, contains eight
+its east side. It is 881.712 um long and 182.25 um tall, contains eight
 placements of the hard slice ``ege_slice`` and is integrated once per HBM
 stack. Port names, formats and register maps are given in the interface
 specification.

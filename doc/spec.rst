@@ -612,11 +612,23 @@ detailed router sees the real abstract.
 Strip
 ~~~~~
 
-The strip is the west block of the top (34.992 um wide), the eight slices with
+The strip is the west block of the top (49.68 um wide), the eight slices with
 11.664 um channels between them, and an east block of the top (24.624 um) for
 the tile port stage. Every width is a multiple of 0.432 um, the site and M5
-pitch. Slice k starts 34.992 + 102.384k um from the west edge, and the strip
-is 867.024 um long and 181.44 um tall. The slices stand at y = 0, unrotated.
+pitch. Slice k starts 49.68 + 102.384k um from the west edge, and the strip
+is 881.712 um long and 182.25 um tall. The core starts one row (0.27 um) above
+the die's south edge and ends one row below its north edge, so that no supply
+rail lies on the die's edge, where the grid generator leaves the rail without
+vias. The slices stand at y = 0.384 um, unrotated: two reserved-track pitches,
+so that their reserved M6 tracks continue the top's M6 grid.
+
+The west block was first 34.992 um wide, about the 35 um of the floorplan
+plan. There it reached 70% utilization after the clock tree and hold repair,
+and the 5 um next to the 1,800 west pins 90 to 100%: each AXI data input
+needs about two hold buffers, and they stand beside the port buffers. Nine
+tenths of the violations that detailed routing left were in that block, most
+of them in its first 9 um (run ``top_r8``). The block is therefore 14.688 um
+wider.
 
 The west block holds the shared logic and the west port stations, channel 3|4
 the second R and AR stages of slices 4 to 7, channel 4|5 the second tile stage

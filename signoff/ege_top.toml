@@ -113,7 +113,7 @@ sources.VDD = [
   ["M9", 524.2, 25.0], ["M9", 524.2, 125.0], ["M9", 574.2, 75.0], ["M9", 574.2, 175.0],
   ["M9", 624.2, 25.0], ["M9", 624.2, 125.0], ["M9", 674.2, 75.0], ["M9", 674.2, 175.0],
   ["M9", 724.2, 25.0], ["M9", 724.2, 125.0], ["M9", 774.2, 75.0], ["M9", 774.2, 175.0],
-  ["M9", 824.2, 25.0], ["M9", 824.2, 125.0],
+  ["M9", 824.2, 25.0], ["M9", 824.2, 125.0], ["M9", 874.2, 75.0], ["M9", 874.2, 175.0],
 ]
 sources.VSS = [
   ["M9", 26.2, 75.0], ["M9", 26.2, 175.0], ["M9", 76.2, 25.0], ["M9", 76.2, 125.0],
@@ -124,5 +124,5 @@ sources.VSS = [
   ["M9", 526.2, 75.0], ["M9", 526.2, 175.0], ["M9", 576.2, 25.0], ["M9", 576.2, 125.0],
   ["M9", 626.2, 75.0], ["M9", 626.2, 175.0], ["M9", 676.2, 25.0], ["M9", 676.2, 125.0],
   ["M9", 726.2, 75.0], ["M9", 726.2, 175.0], ["M9", 776.2, 25.0], ["M9", 776.2, 125.0],
-  ["M9", 826.2, 75.0], ["M9", 826.2, 175.0],
+  ["M9", 826.2, 75.0], ["M9", 826.2, 175.0], ["M9", 876.2, 25.0], ["M9", 876.2, 125.0],
 ]

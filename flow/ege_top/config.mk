@@ -33,12 +33,17 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # floorplan
-# The strip: west block 34.992 um, eight slices of 90.72 um with 11.664 um
+# The strip: west block 49.68 um, eight slices of 90.72 um with 11.664 um
 # channels, east block 24.624 um. Every width is a multiple of 0.432 um (site
-# and M5 pitch), and the slices stand at y = 0 so that their reserved M6
-# tracks lie on the top's M6 grid.
-export DIE_AREA = 0 0 867.024 181.44
-export CORE_AREA = 0 0 867.024 181.44
+# and M5 pitch). At 34.992 um the west block reached 70% utilization after
+# the tree and its hold buffers, its first 5 um next to the 1,800 west pins
+# 90 to 100%, and nine tenths of what detailed routing left lay there (run
+# top_r8). The die is 673 rows and two half rows tall: the core starts one
+# row up, so that its lowest VSS rail is not on the die's edge, where pdngen
+# drops its vias (PSM-0069 in run top_r8), and the slices stand at
+# y = 0.384 um, on the top's M6 grid.
+export DIE_AREA = 0 0 881.712 182.25
+export CORE_AREA = 0 0.27 881.712 181.98
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
@@ -105,10 +110,10 @@ export SLICE_GRT_LEF = $(SLICE_RESULTS)/ege_slice_grt.lef
 # Every wire over a slice has a reserved track of its own (top_tracks.tcl),
 # so the global router only has to keep to it. The routes are kept with
 # what overflow ten rounds leave (later rounds of run top_r8 went from 3,991
-# back up to 11,341), the repair on their estimates is skipped
+# back up to 11,341), timing is repaired on their estimates
 # (top_global_route.tcl), and detailed routing stops after 20 rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_post.tcl

@@ -42,9 +42,9 @@ close $view
 set clk_pin [string range $text [string first {pin("clk")} $text] end]
 regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $clk_pin -> tree_min
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $clk_pin -> tree_max
-# the views are in ps, STA's internal unit is seconds
-set ::slice_tree_min [expr {$tree_min * 1e-12}]
-set ::slice_tree_max [expr {$tree_max * 1e-12}]
+# The views and the arrival properties are both in the SDC's unit (ps).
+set ::slice_tree_min $tree_min
+set ::slice_tree_max $tree_max
 
 set block [ord::get_db_block]
 set top_flops {}
@@ -72,10 +72,9 @@ foreach inst [lsort $slices] {
       lappend near $time
     }
   }
-  puts $report [format "  %-10s %7.1f  %7.1f %7.1f  %7.1f %7.1f" $inst \
-    [sta::time_sta_ui $arrival] \
-    [sta::time_sta_ui [expr {$arrival + $::slice_tree_min}]] [sta::time_sta_ui [expr {$arrival + $::slice_tree_max}]] \
-    [sta::time_sta_ui [tcl::mathfunc::min {*}$near]] [sta::time_sta_ui [tcl::mathfunc::max {*}$near]]]
+  puts $report [format "  %-10s %7.1f  %7.1f %7.1f  %7.1f %7.1f" $inst $arrival \
+    [expr {$arrival + $::slice_tree_min}] [expr {$arrival + $::slice_tree_max}] \
+    [tcl::mathfunc::min {*}$near] [tcl::mathfunc::max {*}$near]]
 }
 close $report
 

@@ -1,18 +1,22 @@
 # Top floorplan: slices and stations
-# Slice k stands at x = 34.992 + k (90.72 + 11.664) um, y = 0, unrotated, so
-# that its reserved M6 tracks continue the top's M6 grid.
+# Slice k stands at x = 49.68 + k (90.72 + 11.664) um, y = 0.384 um,
+# unrotated. The height is two reserved-track pitches (6 M6 pitches), so that
+# the slice's reserved M6 tracks continue the top's M6 grid, and it lies
+# inside the core, which starts one row up so that the lowest supply rail is
+# not on the die's edge.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set height [ord::dbu_to_microns [$die dy]]
-set west_block 34.992
+set west_block 49.68
+set slice_y 0.384
 set channel 11.664
 set slice_master [[ord::get_db] findMaster ege_slice]
 set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set pitch [expr {$slice_width + $channel}]
 
 for {set k 0} {$k < 8} {incr k} {
-  place_macro -macro_name u_slice_$k -location [list [expr {$west_block + $k * $pitch}] 0] -orientation R0 -exact
+  place_macro -macro_name u_slice_$k -location [list [expr {$west_block + $k * $pitch}] $slice_y] -orientation R0 -exact
   [$block findInst u_slice_$k] setPlacementStatus FIRM
 }
 

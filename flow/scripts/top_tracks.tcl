@@ -261,15 +261,18 @@ proc assign_crossing_tracks {} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set slice_master [$inst getMaster]
+      set slice_y [lindex [$inst getOrigin] 1]
       break
     }
   }
+  # The master's pin shapes are in the slice's own coordinates, and every
+  # slice stands at the same height.
   foreach mterm [$slice_master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} continue
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         if {[[$box getTechLayer] getName] ne "M6"} continue
-        set strap [expr {([$box yMin] + [$box yMax]) / 2}]
+        set strap [expr {$slice_y + ([$box yMin] + [$box yMax]) / 2}]
         set nearest -1
         for {set track 0} {$track < $count} {incr track} {
           set y [expr {$first + $track * $pitch}]
