@@ -257,3 +257,77 @@ has its stock number of passes back. The 128 tag clock nets (the 64 gates'
 outputs and the roots below them) lose the tree builder's non-default rule
 before global routing (``slice_back_grt_pre.tcl``), because their doubled
 spacing is where ``slice_r3`` and this run stalled.
+
+Fifth routing
+-------------
+
+Run ``slice_r5`` takes the slice flow at commit 5841efd (the same slice
+scripts as commit cf7223c) from the clock-tree database of ``slice_r4``,
+whose stages before global routing have not changed since (the one later
+edit to the tree hook is a comment), in a build folder of its own on 6
+threads: global route, detailed route with the router's stock passes, fill,
+final stage, GDS, the route report a corner a session, and the views a corner
+a session. The global-route hook now takes the tag clock nets off the tree
+builder's non-default rule::
+
+    [INFO FLW-0975] 945 reserved M6 track blockages lifted for global routing
+    [INFO FLW-0936] 128 tag clock nets on default rules
+    [INFO FLW-0976] 945 reserved M6 track blockages restored
+    [INFO FLW-0979] 562 lanes guided onto M6
+
+Global routing had no overflow (5 min 46 s). Detailed routing was clean after
+six passes, in 43 min 30 s and 16.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 13586.
+    [INFO DRT-0199]   Number of violations = 1845.
+    [INFO DRT-0199]   Number of violations = 1411.
+    [INFO DRT-0199]   Number of violations = 34.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+So the tag clock nets' doubled spacing was what had held ``slice_r3`` and
+``slice_r4`` at 13 and 20 violations. The route report (extracted parasitics,
+one corner a session)::
+
+    slow     func  setup WNS  4.6  hold WNS 19.5   clock slew 49.7 at u_staging/u_rf_low/u_rf/rclk
+    typical  func  setup WNS 30.6  hold WNS 12.8   clock slew 35.4 at u_staging/u_rf_low/u_rf/rclk
+    fast     func  setup WNS 43.6  hold WNS  3.7   clock slew 32.1
+    0 signal shapes on or beside a reserved M6 track
+
+The views keep the LEF abstract and the global-routing twin of ``slice_r2``
+byte for byte (same floorplan, pins and obstructions); the Liberty views give
+a clock insertion of 183.8 to 256.6 ps at the slow corner (193.0 to 269.6 in
+``slice_r2``) and 112.2 to 154.3 ps at the fast corner (117.1 to 169.4).
+``slice_r5`` is the slice of record from here on: the top's later stages read
+its views and merge its GDS.
+
+.. image:: img/slice_route5.png
+   :width: 240
+
+Its whole sign-off run (``signoff run signoff/ege_slice.toml -j 5 --record``,
+17 minutes) failed only on four rows of ``signoff/pending`` under which
+nothing fails any more::
+
+    SIGNOFF FAIL ege_slice (not signed off): 24 passed; failed: rtl, ir, clocks
+      fail pending/*: nothing fails under the pending row ege_slice:rtl: remove the row
+      fail pending/drop/VDD: nothing fails under the pending row ege_slice:ir:drop/VDD: remove the row
+      fail pending/slew/func/TT, pending/slew/shift/TT (the same, clocks)
+
+Every register now pairs in the equivalence checks, both rails are under the
+slice's 1% share and every clock pin is under 60 ps at typical. The rows were
+removed and the run repeated.
+
+================================  ===========  ===========
+Figure (sign-off)                 slice_r2     slice_r5
+================================  ===========  ===========
+Setup WNS, SS (output path)       +5.9 ps      +4.6 ps
+Setup WNS, SS (internal)                       +33.3 ps
+Hold WNS, FF                      +2.3 ps      +3.7 ps
+Worst VDD / VSS drop              1.06 / 0.88% 0.82 / 0.80%
+Worst clock pin, TT               64.3 ps      31.9 ps
+Port-register skew, SS, clk                    18.9 ps (at most 44.4)
+Unpaired registers (rtl, equiv)   421          0
+Power (sign-off workload)         51.7 mW      51.5 mW
+Cells at synthesis                36,446       36,801
+Wire length                       303,367 um   297,259 um
+================================  ===========  ===========

@@ -261,3 +261,107 @@ terms) extracted the routed top and connected every net::
 
 The rest of the top's groups (drc, lvs, grid, ir, the checks of function)
 were not run on this top.
+
+Whole sign-off of top_r8
+------------------------
+
+``signoff run signoff/ege_top.toml -j 5 --record`` on ``top_r8`` (with the
+configuration of its commit, 65 minutes, 331 drc windows) ended::
+
+    SIGNOFF FAIL ege_top (not signed off): 12 passed; failed: macros, power,
+    drc, corners, sdc, constrained, exceptions, record; open: equiv, rtl, grid,
+    routing, ir, lvs, slack, clocks, electrical, levels
+
+Six of the failed groups fail only on pending rows kept from the unrouted
+``top_r1`` under which nothing fails any more (macros:lef, power, corners,
+sdc, constrained, exceptions, record), so those now pass on a routed top. The
+rest, with the figures::
+
+    grid        connected/VSS: 189 pins and shapes cut off along the lowest row
+    equiv, rtl  22 of 7,416 slice inputs (scan_in) rewired through the top's scan flops
+    routing     2,046 shorts, 34 of 38 rule items (the detailed-route violations)
+    lvs         491 shorts, 1 of 71,567 nets open (VSS, the die-edge rail)
+    ir          drop/VDD 14.559% (102 mV) at u_slice_7 (797.038, 87.521);
+                drop/VSS not run: VSS is not in one piece
+    slack       setup/func/SS -146.4 ps (313 endpoints, u_index_port to u_resolve);
+                hold -6.3 ps (SS), -11.2 ps (TT), -12.3 ps (FF), u_slice_3/scan_out[3]
+                to u_ar_mid_7/out_data[15] SI
+    clocks      port_skew/func/SS/clk 75.3 ps (at most 44.4), 1,877 of 2,836 port
+                registers over; slew/func/TT 74.1 ps (at most 60) at
+                u_tile_mid_3/out_data[32] CLK, 28 of 9,443 pins
+    electrical  slew/func/SS 89 pins over 320 ps, worst output1447/A 451.6 ps
+    drc         16 of 19 rule items fail, on M4 to M7 and V3 in the west block
+                (M4.S.2 512, M5.S.2 190, M4.AUX.3 148, M4.S.1 124, M6.S.2 88, ...)
+    levels      the slice's own run fails (slice_r2)
+
+The top's IR run takes each slice's power from the slice's own run (451.4 mW
+in all). The worst node of every slice lies at the same place inside it, on
+M1, at 45.36 um from its west edge and 87.52 um up (0.598 V in slice 7,
+0.631 V in slice 6), while the top's own cells see at most 3 to 5% of drop
+between the slices. The slices' supply pins are 34 minimum-width M6 straps
+each, reached from the top's M7 straps at 10.8 um; how the solver spreads a
+slice's current over them was not read yet, so the figure stands as measured.
+
+Flat timing on the routed top (``make flat-timing`` with
+``FLAT_BUILD=build/flat_timing_r8``: ``top_r8``'s netlist and parasitics
+with ``slice_r2``'s for each of the eight instances)::
+
+    corner mode    setup WNS    setup TNS   hold WNS     hold TNS  cross setup  cross hold
+    slow   func       -146.4     -17847.4      -16.8        -16.8         -5.8       -16.8
+    slow   shift       208.9          0.0      -16.8        -16.8        215.4       -16.8
+    fast   func        152.8          0.0      -17.6        -20.9        334.5       -17.6
+    fast   shift       478.1          0.0      -17.6        -20.9        483.6       -17.6
+
+    slow func setup -5.8  u_tile_mid_1/in_ready -> u_slice_1/u_decomp/tile_data[66]
+    slow func hold -16.8  u_slice_3/u_decomp/skid_data[102] -> u_ar_mid_7/out_data[15] SI
+
+Across the slice boundaries flat timing misses setup by 5.8 ps (a tile
+stage's ready into slice 1) and hold by 16.8 to 17.6 ps on the scan path
+that the top's own run also shows (5.3 ps worse flat at the fast corner and
+10.5 ps at the slow one, where the slice's netlist and parasitics take the
+place of its timing view).
+
+Third pass: the west block
+--------------------------
+
+Run ``top_r9`` (commit 1db7fb9, from the synthesis of ``top_r8``) widened
+the west block from 34.992 to 49.68 um and made the die a row taller with
+the core one row inside it (881.712 x 182.25 um, slices at y = 0.384 um),
+so that no rail lies on the die's edge. The floorplan, placement and tree
+ran as before (setup -4.7 ps, hold +14.7 ps on estimates after the tree,
+12,432 hold buffers), but global routing was no better::
+
+    top_r8   overflow 9,874
+    top_r9   overflow 9,933   M2 729  M3 193  M4 676  M5 1,552  M6 6,199  M7 584
+             west block 1,942 in the report, 1,809 of it within 10 um of the
+             west edge and between y = 100 and 140 um
+
+Cell density in 5 x 20 um bins after the tree showed why: the first 10 um
+beside the west pins stood at 86 to 100% from y = 40 to 140 um in both runs,
+while the rest of the wider block sat at 50 to 70%. Of the 2,606 hold
+buffers in the first 5 um of ``top_r8``, 1,763 were on AXI read-data inputs.
+Timed on ``top_r9``'s tree at the fast corner, an input path
+(``axi_rdata[698]`` to ``u_r_west_5/out_beat[58]``) counts from the register
+that at_mean_arrival names, ``u_ar_mid_4/spare_q[0]`` at 642.1 ps, and the
+west block's register is clocked at 750.4 ps: the feed goes east to the
+middle and the spine comes back on long BUFx24 hops, whose wire delay shrinks
+less at the fast corner than the cell delay of the other branches (at the
+slow corner both sit at about 1,025 ps). Each such input needs over 100 ps of
+hold delay, about seven BUFx2.
+
+Run ``top_r9b`` repeats the tree of ``top_r9`` with the platform's delay
+cells allowed in hold repair only (``top_cts_post.tcl``: HB2xp67 to HB4xp67,
+which the platform's list of cells not to use bars with the other weak
+cells). Hold repair then inserted 7,113 HB4xp67 instead of 12,432 BUFx2, the
+first 10 um of the west block fell to 75 to 94%, and global routing (same
+settings) gave::
+
+    top_r9b  overflow 8,180   M2 65  M3 54  M4 89  M5 1,471  M6 6,003  M7 498
+             west block 266, channels 656, over the slices 494, east block 93
+
+The tree's hold repair stopped 4.4 ps short at one endpoint
+(``u_index_port/port_entry_q[35]``, RSZ-0064), and setup on the global routes
+read -60.7 ps (``u_tile_east_1/u_main_gate.u_icg/ENA``). Timing repair on the
+global routes was tried once more with repair_design left out: repair_timing
+alone had not finished its first move after 40 CPU minutes, so it was stopped
+and the stage ran again without repair.

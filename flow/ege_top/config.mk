@@ -110,10 +110,12 @@ export SLICE_GRT_LEF = $(SLICE_RESULTS)/ege_slice_grt.lef
 # Every wire over a slice has a reserved track of its own (top_tracks.tcl),
 # so the global router only has to keep to it. The routes are kept with
 # what overflow ten rounds leave (later rounds of run top_r8 went from 3,991
-# back up to 11,341), timing is repaired on their estimates
-# (top_global_route.tcl), and detailed routing stops after 20 rounds.
+# back up to 11,341), the repair on their estimates is skipped
+# (top_global_route.tcl: in run top_r9b repair_timing alone spent 40 CPU
+# minutes on its first move at -60.7 ps), and detailed routing stops after
+# 20 rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_post.tcl

@@ -25,9 +25,10 @@ report_worst_slack -min
 # Repair on the global routes
 # repair_design on the global routes of run top_r5 had not finished its first
 # pass over 72,238 nets after 15 minutes, so only timing is repaired here:
-# slew and capacitance were repaired at placement and after the tree, and
-# setup fell from -23.6 ps after the tree to -146.4 ps routed in run top_r8,
-# which had no repair on its global routes.
+# slew and capacitance were repaired at placement and after the tree. In run
+# top_r9b repair_timing alone had not finished its first move after 40 CPU
+# minutes either, so SKIP_INCREMENTAL_REPAIR leaves the repair to an ECO on
+# the routed top.
 if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   global_route -start_incremental
   repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_SLACK_MARGIN) \
