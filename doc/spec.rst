@@ -624,11 +624,16 @@ so that their reserved M6 tracks continue the top's M6 grid.
 
 The west block was first 34.992 um wide, about the 35 um of the floorplan
 plan. There it reached 70% utilization after the clock tree and hold repair,
-and the 5 um next to the 1,800 west pins 90 to 100%: each AXI data input
-needs about two hold buffers, and they stand beside the port buffers. Nine
-tenths of the violations that detailed routing left were in that block, most
-of them in its first 9 um (run ``top_r8``). The block is therefore 14.688 um
-wider.
+and the 5 um next to the 1,800 west pins 90 to 100%. Nine tenths of the
+violations that detailed routing left were in that block, most of them in its
+first 9 um (run ``top_r8``). The block is therefore 14.688 um wider. Width
+alone did not empty the band beside the pins (run ``top_r9``), because the
+hold buffers of the inputs stand there. At the fast corner the west block is
+clocked about 110 ps after the mean arrival that the port budgets count from,
+so each AXI data input needs that much hold delay. The tree's hold repair
+therefore may use the platform's HB delay cells, which took 12,432 BUFx2 down
+to 7,113 HB4xp67 and the west block's global-route overflow from 1,942 to 266
+(run ``top_r9b``).
 
 The west block holds the shared logic and the west port stations, channel 3|4
 the second R and AR stages of slices 4 to 7, channel 4|5 the second tile stage

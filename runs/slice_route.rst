@@ -315,7 +315,11 @@ nothing fails any more::
 
 Every register now pairs in the equivalence checks, both rails are under the
 slice's 1% share and every clock pin is under 60 ps at typical. The rows were
-removed and the run repeated.
+removed and the run repeated (``signoff run signoff/ege_slice.toml -j 4
+--record`` at commit 9238f9e, 21 minutes)::
+
+    SIGNOFF PASS ege_slice: 27 passed; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults, record
 
 ================================  ===========  ===========
 Figure (sign-off)                 slice_r2     slice_r5

@@ -297,10 +297,31 @@ rest, with the figures::
 The top's IR run takes each slice's power from the slice's own run (451.4 mW
 in all). The worst node of every slice lies at the same place inside it, on
 M1, at 45.36 um from its west edge and 87.52 um up (0.598 V in slice 7,
-0.631 V in slice 6), while the top's own cells see at most 3 to 5% of drop
-between the slices. The slices' supply pins are 34 minimum-width M6 straps
-each, reached from the top's M7 straps at 10.8 um; how the solver spreads a
-slice's current over them was not read yet, so the figure stands as measured.
+0.631 V in slice 6), while the top's own cells see at most 5.3%.
+
+A study on copies of the sign-off's own IR script (scratch runs on
+``top_r8``'s layout, not sign-off results) found the cause. The solver gives
+each instance one node at the mean position of its supply pin and joins it to
+the centre of every pin shape. The slice's VDD pin is 34 minimum-width M6
+straps (32 nm, about 11.9 ohm/um), so each slice's whole current (73.8 mA in
+slice 7) enters at the straps' midpoints and runs 1 to 9 um along them to the
+nearest M7 strap. Slice 7's midpoints lie 6.64 and 4.16 um from its M7 straps,
+which gives 66 mV, and the spread between slices follows where each midpoint
+falls against the 10.8 um M7 pitch. The top's own grid is also short::
+
+    run                                     worst    slice pins   top cells
+    as signed off                           14.56%   14.56%       5.32%
+    slices' power set to zero                2.40%   -            2.40% (861.4, 78.6)
+    slice pin straps cut into 10.8 um        4.58%    4.02%       4.58%
+    slice pin straps cut into 1.08 um        3.54%    2.53%       3.54%
+    1.08 um pieces, M8 at 6.12 um pitch,     1.90%    1.14%       1.90%
+      M9 straps 8 um wide (by resistance)
+
+Without the slices the worst drop is at the east block, east of the last VDD
+bump column of the 867 um die (``top_r9`` adds a column at 874.2 um). Both
+the slice abstract (supply pins written as short pieces, about 2,900 shapes)
+and the top's M8 and M9 grid must change to bring the top under its 2%
+share. Neither change has been made; both are open in ``signoff/pending``.
 
 Flat timing on the routed top (``make flat-timing`` with
 ``FLAT_BUILD=build/flat_timing_r8``: ``top_r8``'s netlist and parasitics
