@@ -386,3 +386,19 @@ read -60.7 ps (``u_tile_east_1/u_main_gate.u_icg/ENA``). Timing repair on the
 global routes was tried once more with repair_design left out: repair_timing
 alone had not finished its first move after 40 CPU minutes, so it was stopped
 and the stage ran again without repair.
+
+Detailed routing of top_r9b
+---------------------------
+
+The global routes of ``top_r9b`` went into detailed routing with the flow's
+limit of 20 passes on 10 threads. The violations fell much faster than in
+``top_r8``, whose second pass had left 11,502::
+
+    pass           0       1      2     3     4    5    6
+    violations  39,092  4,334  2,496   263   113   95   51
+
+In its eighth pass (the seventh guide-tiles pass) the router grew from about
+29 GB to the machine's whole 48 GB and the kernel killed it, 70 minutes in,
+with nothing written. The limit is now seven passes (``top_r8``'s record and
+this one show no gain past the sixth that would pay for the risk), and the
+stage ran again on 12 threads.

@@ -113,12 +113,12 @@ export SLICE_GRT_LEF = $(SLICE_RESULTS)/ege_slice_grt.lef
 # back up to 11,341), the repair on their estimates is skipped
 # (top_global_route.tcl: in run top_r9b repair_timing alone spent 40 CPU
 # minutes on its first move at -60.7 ps), and detailed routing stops after
-# seven passes: run top_r9b went from 39,092 violations to 51 in those, and
-# the router then took all 48 GB of the machine in its next pass and was
-# killed.
+# five passes. In run top_r9b the router's guide-tiles pass took all 48 GB
+# of the machine and was killed twice: as the eighth of 20 passes, after 51
+# violations, and as the seventh of seven. Five passes left 113.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 7
+export DETAILED_ROUTE_END_ITERATION = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_post.tcl
 

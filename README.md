@@ -9,74 +9,78 @@ identical gather slices (`ege_slice`, hardened once and placed eight times)
 with shared logic at the west end (`ege_top`), built in ASAP7 at 1.125 GHz
 (888 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/img/slice_route2.png" width="240" alt="routed ege_slice">
+<img src="runs/img/slice_route5.png" width="240" alt="routed ege_slice, run slice_r5">
 
 <img src="runs/img/top_route8.png" width="720" alt="routed ege_top, run top_r8">
 
-The pictures are the routed slice of run `slice_r2` (90.72 x 181.44 um): the
+The pictures are the routed slice of run `slice_r5` (90.72 x 181.44 um): the
 directory banks in the north corners, the staging halves in the south corners,
 and the lanes across the middle on M6; and the routed top of run `top_r8`
 (867.024 x 181.44 um), whose crossings run over the slices on M6 between the
 repeaters in the channels.
 
 **Status: not signed off.** The RTL is frozen at commit `450c89d`; nothing
-under `rtl/` has changed since. The slice is routed, has GDS and its hand-off
-views, and its whole sign-off run (`slice_r2`, 24 groups passed) fails only
-where `signoff/pending` says. The slice flow at HEAD (synthesis that keeps
-every register pairable, row-end M5 pairs beside the SRAM halos, an own clock
-leaf for each SRAM) has not produced a GDS: `slice_r3` and `slice_r4` were
-stopped in detailed routing at 13 and 28 violations. The top is routed for
-the first time (`top_r8`, picture above) and has GDS, with 11,502
-detailed-route violations left after two passes (9,118 of them in the west
-block) and -146.4 ps of setup at the slow corner. No sign-off run was made on
-it, so the top's sign-off run of record is still that of the unrouted
-`top_r1`. The open items are these, and each has a row in `signoff/pending`:
+under `rtl/` has changed since. The slice is signed off: its whole sign-off
+run on `slice_r5` ends in SIGNOFF PASS (27 groups), with +4.6 ps of setup,
++3.7 ps of hold, 0.82% of drop and 31.9 ps of clock slew at typical. The top
+of record is `top_r8`, routed with 11,502 detailed-route violations left and
+merged with the GDS of `slice_r2`. Its whole sign-off run fails in the groups
+that `signoff/pending` lists, each with its figure. The floorplan at HEAD
+(run `top_r9b`: a wider west block, the core a row inside the die, hold
+repair with delay cells) brought the global-route overflow in the west block
+from 1,942 to 266 and detailed routing from 11,502 violations to 51 in seven
+passes, but the router was killed twice for memory in its guide-tiles pass,
+so that top has no routed database yet. The open items are these:
 
-- Top routing: the global router had halved M6 over the slices (its twin of
-  the slice covered M5); with that fixed, every crossing on a reserved track
-  of its own between fixed repeaters, and the stations lined up with their
-  tracks, the global-route overflow after ten rounds fell from 457,785 to
-  9,874 (run `top_r8` in `runs/top_route.rst`). Its detailed routing is not
-  clean: four fifths of what is left lies in the west block (35 um wide, 55%
-  utilization), which is to be widened.
-- Top floorplan: its lowest VSS rail lies on the die edge. The core cannot
-  start a row up because the slices fill the die's height, and the detailed
-  placer fails once the lowest row is removed; a die one row taller with the
-  slices at y = 0.32 um is the next step.
-- The slice's worst static drop is 1.06% of VDD against its 1% share, and eight
-  clock pins of one leaf reach 64.3 ps of slew at typical against 60 ps
-  (`slice_r2`); the fixes are in the slice flow and wait for a routed run.
+- Top routing: `top_r8` leaves 2,046 shorts, four fifths of its violations in
+  the west block, and 16 of 19 rule items of the deck fail there. `top_r9b`
+  took detailed routing from 39,092 violations to 51, and was killed when the
+  router reached all 48 GB of the machine; the flow now stops after five
+  passes (`runs/top_route.rst`).
+- Top IR drop: 14.56% of VDD at the slices against the top's 2% share, and
+  VSS not measured while its lowest rail is cut off. The solver feeds each
+  slice's current into the midpoints of its minimum-width M6 strap pins, and
+  the top's own grid reads 2.4% without the slices. A study on copies of the
+  sign-off's script put supply pins written as short pieces in the slice
+  abstract, with M8 at twice the density and 8 um M9 straps, at 1.9%.
+- Top timing and clocks: -146.4 ps of setup (u_index_port to u_resolve) and
+  -12.3 ps of hold on a scan path at the fast corner; port registers spread
+  75.3 ps around the mean arrival (44.4 ps allowed) and 28 clock pins reach
+  74.1 ps of slew at typical. At the fast corner the west block is clocked
+  about 110 ps after the mean, because the spine's long wires slow less than
+  the cells of the other branches.
+- The lowest VSS rail of `top_r8` lies on the die edge (189 pins cut off).
+  The floorplan at HEAD puts the core a row inside the die.
 - The top stitches its own scan flops between the slices, which the RTL does
   not describe, so the RTL and equivalence checks see 22 slice `scan_in` pins
   rewired.
-- Flat timing, the top's IR run and the summed IR figures need the routed top.
 - One mutant survives (a changed reset value of a slice's initial-credit
   delay), because the specification gives no port-visible cycle for it.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at. The runs are
-recorded in `runs/`. The project checks ran at commit `ec2fdb1` on the
+recorded in `runs/`. The project checks ran at commit `a1a2636` on the
 databases of those runs, and the bench, coverage and mutant figures are those
 of CI.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +5.9 ps setup at SS, +2.3 ps hold at FF, both modes met | `slice_r2` at `3c1f36a` (extracted, sign-off) |
-| Core clock, top | 888 ps | -146.4 ps setup and -6.3 ps hold at SS, routed with 11,502 violations left (+2.5 and +9.1 ps after the tree in `top_c1`) | `top_r8` at `5f2310d`, two detailed-route passes (extracted by the flow, not sign-off) |
-| Registers across a slice boundary | within 30 ps | slice pins 548 to 568 ps, area registers 773 to 797 ps, slices' own trees 190 to 253 ps after their pins; flat timing not run on a routed top | `top_cts_b4` at `638666c` |
-| Ring clock | 5 ns, asynchronous | met in the slice | `slice_r2` at `3c1f36a` |
+| Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +4.6 ps setup at SS (output path; +33.3 ps inside), +3.7 ps hold at FF, both modes met | `slice_r5`, sign-off at `bda52c6` |
+| Core clock, top | 888 ps | -146.4 ps setup at SS, -12.3 ps hold at FF, routed with 11,502 violations left | `top_r8` at `5f2310d`, whole sign-off at `5841efd` |
+| Registers across a slice boundary | within 30 ps | port registers up to 75.3 ps from the mean arrival at SS (44.4 ps allowed); flat timing across the boundaries -5.8 ps setup and -17.6 ps hold | `top_r8` sign-off; `make flat-timing` on `top_r8` with `slice_r2` |
+| Ring clock | 5 ns, asynchronous | met in the slice | `slice_r5` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
-| Slice cells | about 24,000 (estimate) | 42,666 placed after routing (36,446 at synthesis; 36,805 with arrays mapped first) | `slice_r2` at `3c1f36a` |
-| Top cells | about 16,000 (estimate) | 38,815 at synthesis, 59,730 placed after the clock tree with 11,589 hold buffers (282,573 with the eight slices) | `top_c1` at `638666c` |
-| Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.1% | `make check-util` |
-| SLVT share | at most 35% of cells | 15.4% (slice), 25.5% (top after the clock tree), 16.9% overall | `make check-slvt` (`slice_r2`, `top_c1`) |
-| Channel width | at most 12 um | 11.664 um | `make check-channels` |
+| Slice cells | about 24,000 (estimate) | 42,143 placed after routing (36,801 at synthesis) | `slice_r5` |
+| Top cells | about 16,000 (estimate) | 38,815 at synthesis, 63,237 placed after routing with the repeaters and hold buffers (400,381 with the eight slices) | `top_r8`, `make check-slvt` |
+| Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.3% | `make check-util` (`slice_r5`) |
+| SLVT share | at most 35% of cells | 17.4% (slice), 23.9% (top), 18.4% overall | `make check-slvt` (`slice_r5`, `top_r8`) |
+| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r8`) |
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
-| Reserved M6 tracks | empty in the routed slice, supplies included | 0 shapes too close | `make check-reserved` (`slice_r2`) |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 1.06% VDD and 0.88% VSS; top not run (not routed) | `slice_r2` at `3c1f36a` |
-| Flat timing, both modes | met with extracted parasitics | not run: no routed top | `make flat-timing` |
-| Scan | every chain flushes | 8 chains of 47 to 1,020 flops (slice) and 454 to 9,498 (top, through the slices) | `make scan-flush` |
+| Reserved M6 tracks | empty in the routed slice, supplies included | 0 of 8,890 M6 shapes too close | `make check-reserved` (`slice_r5`) |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 14.56% VDD, VSS not measured (rail cut off); the sum fails | `slice_r5` and `top_r8` sign-off, `make check-ir-sum` |
+| Flat timing, both modes | met with extracted parasitics | -146.4 ps setup at SS, -16.8 ps (SS) and -17.6 ps (FF) hold, both modes | `make flat-timing` on `top_r8` with `slice_r2` |
+| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,450 (top, through the slices) | `make scan-flush` (`slice_r5`, `top_r8`) |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | `signoff --only mutants` |
 
