@@ -397,8 +397,16 @@ limit of 20 passes on 10 threads. The violations fell much faster than in
     pass           0       1      2     3     4    5    6
     violations  39,092  4,334  2,496   263   113   95   51
 
-In its eighth pass (the seventh guide-tiles pass) the router grew from about
-29 GB to the machine's whole 48 GB and the kernel killed it, 70 minutes in,
-with nothing written. The limit is now seven passes (``top_r8``'s record and
-this one show no gain past the sixth that would pay for the risk), and the
-stage ran again on 12 threads.
+In its eighth pass, a guide-tiles pass, the router grew from about 29 GB to
+the machine's whole 48 GB and the kernel killed it, 70 minutes in, with
+nothing written. With the limit at seven passes and 12 threads the stage ran
+again, gave the same counts through its sixth pass, made its seventh pass a
+guide-tiles pass and was killed in it the same way, 53 minutes in::
+
+    [INFO DRT-0195] Start 6th guides tiles iteration.
+    Command terminated by signal 9
+    Elapsed time: 53:17.99[h:]min:sec. ... Peak memory: 48990044KB.
+
+The optimization passes stay under 22 GB, so it is the guide-tiles pass
+alone that does not fit. The limit is now five passes, which left 113
+violations, and the routed ``top_r9b`` is still to be made.
