@@ -20,4 +20,4 @@ top_r6,ege_top,repeater pins wholly in their track's gcell; twin without M6 supp
 top_r8,ege_top,tracks near mid-height kept for clocks and one fewer per supply-strap gcell; global route 10 rounds; detailed route 2 passes; GDS merged with slice_r2 (routed timing; slow corner),-146.4,-18967.3,-6.3,9874,11502,,,top_route.rst
 slice_r5,ege_slice,routed (slice_r4's tree; tag clock nets on default rules; global and detailed route to 0 in six passes; whole sign-off: SIGNOFF PASS),4.6,0.0,3.7,0,0,6065,42143,slice_route.rst
 top_r9,ege_top,west block 49.68 um; die 881.712 x 182.25 um with the core a row inside; clock tree (12432 hold buffers); global route 10 rounds,-4.7,,14.7,9933,,,,top_route.rst
-top_r9b,ege_top,as top_r9 with HB delay cells in hold repair (7113 HB4xp67); global route 10 rounds (-60.7 ps on its estimates); detailed route killed for memory twice in its guide-tiles pass after 51 violations,0.4,,-4.4,8180,,,,top_route.rst
+top_r9b,ege_top,as top_r9 with HB delay cells in hold repair (7113 HB4xp67); global route 10 rounds; detailed route 6 passes after two memory kills in the guide-tiles pass; GDS merged with slice_r5 (routed timing; slow corner; partial sign-off),-98.7,-6888.8,-17.7,8180,95,,,top_route.rst

@@ -408,5 +408,59 @@ guide-tiles pass and was killed in it the same way, 53 minutes in::
     Elapsed time: 53:17.99[h:]min:sec. ... Peak memory: 48990044KB.
 
 The optimization passes stay under 22 GB, so it is the guide-tiles pass
-alone that does not fit. The limit is now five passes, which left 113
-violations, and the routed ``top_r9b`` is still to be made.
+alone that does not fit. With ``DETAILED_ROUTE_END_ITERATION`` at 5 the
+router made six optimization passes and no guide-tiles pass, and finished in
+52 minutes at a peak of 22 GB with 95 violations left::
+
+    pass           0       1      2     3     4    5
+    violations  39,092  4,334  2,496   263   113   95
+
+The fill, final stage and GDS followed (``do-5_3_fillcell`` to ``do-gds``),
+the GDS merged with that of ``slice_r5``, so both levels now come from the
+flow at one commit. The flow's own drop analysis, which stopped on
+``top_r8`` (``PSM-0069``), now finds both nets whole::
+
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+
+The route report (extracted parasitics, a corner a session)::
+
+    slow   func   setup WNS  -98.7  TNS  -6888.8  hold WNS  -17.7
+    slow   shift  setup WNS  204.5  TNS      0.0  hold WNS    4.0
+    fast   func   setup WNS  151.5  TNS      0.0  hold WNS  -24.0
+    fast   shift  setup WNS  469.2  TNS      0.0  hold WNS  -14.0
+
+    clk at the slow corner (ps): slice pin, its registers (pin plus the view's
+    insertion), the top's registers within 12 um of the slice
+      u_slice_0  519.8   703.7 776.4   438.9 756.2
+      u_slice_3  529.2   713.0 785.8   351.2 815.8
+      u_slice_4  592.3   776.2 848.9   392.9 837.9
+      u_slice_7  510.0   693.8 766.6   445.1 760.7
+
+There was not time for a whole sign-off run on ``top_r9b`` in this session.
+A partial one (``signoff run signoff/ege_top.toml -j 12 --only
+parasitics,slack,routing,grid,lvs,ir,clocks,electrical``, 10 minutes, no
+sign-off by its own terms) gave::
+
+    check        top_r8 (whole run)                    top_r9b (partial run)
+    grid         189 VSS pins cut off                  passes (the pending row is stale)
+    parasitics   passes                                passes
+    routing      2,046 shorts, 34 of 38 items fail     64 shorts, 7 of 11 items fail
+    lvs          491 shorts, VSS open                  60 shorts, no net open
+    slack        setup -146.4 ps, hold -12.3 ps (FF)   setup -98.7 ps (axi_rdata[936] to
+                                                       u_r_west_7), hold -24.0 ps (FF, 94
+                                                       endpoints, slice 3 tile data into
+                                                       u_tile_mid_3)
+    clocks       port skew 75.3 ps, slew 74.1 ps (TT)  port skew 76.2 ps, slew 64.9 ps (TT)
+    electrical   89 pins over 320 ps at SS             81 pins over at SS
+    ir           VDD 14.56%, VSS not run               VDD 14.73%, VSS 16.78%
+
+The grid row of ``signoff/pending`` is removed, and the other rows give the
+figures of ``top_r9b`` where it was judged. drc, equiv, rtl, the function
+groups and levels were not run on ``top_r9b``; their figures stay those of
+``top_r8``'s whole run. The hold misses grew because the tree's hold repair
+stopped 4.4 ps short and nothing repaired hold after it; setup improved by
+48 ps with the west block's detours gone.
+
+.. image:: img/top_route9b.png
+   :width: 700

@@ -112,10 +112,11 @@ export SLICE_GRT_LEF = $(SLICE_RESULTS)/ege_slice_grt.lef
 # what overflow ten rounds leave (later rounds of run top_r8 went from 3,991
 # back up to 11,341), the repair on their estimates is skipped
 # (top_global_route.tcl: in run top_r9b repair_timing alone spent 40 CPU
-# minutes on its first move at -60.7 ps), and detailed routing stops after
-# five passes. In run top_r9b the router's guide-tiles pass took all 48 GB
-# of the machine and was killed twice: as the eighth of 20 passes, after 51
-# violations, and as the seventh of seven. Five passes left 113.
+# minutes on its first move at -60.7 ps), and detailed routing stops before
+# the router's guide-tiles pass. In run top_r9b that pass took all 48 GB of
+# the machine and was killed twice: as the eighth pass with the limit at 20,
+# after 51 violations, and as the seventh with the limit at 7. With the limit
+# at 5 the router made six passes, left 95 violations and peaked at 22 GB.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 5

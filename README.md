@@ -11,46 +11,43 @@ with shared logic at the west end (`ege_top`), built in ASAP7 at 1.125 GHz
 
 <img src="runs/img/slice_route5.png" width="240" alt="routed ege_slice, run slice_r5">
 
-<img src="runs/img/top_route8.png" width="720" alt="routed ege_top, run top_r8">
+<img src="runs/img/top_route9b.png" width="720" alt="routed ege_top, run top_r9b">
 
 The pictures are the routed slice of run `slice_r5` (90.72 x 181.44 um): the
 directory banks in the north corners, the staging halves in the south corners,
-and the lanes across the middle on M6; and the routed top of run `top_r8`
-(867.024 x 181.44 um), whose crossings run over the slices on M6 between the
+and the lanes across the middle on M6; and the routed top of run `top_r9b`
+(881.712 x 182.25 um), whose crossings run over the slices on M6 between the
 repeaters in the channels.
 
 **Status: not signed off.** The RTL is frozen at commit `450c89d`; nothing
 under `rtl/` has changed since. The slice is signed off: its whole sign-off
 run on `slice_r5` ends in SIGNOFF PASS (27 groups), with +4.6 ps of setup,
-+3.7 ps of hold, 0.82% of drop and 31.9 ps of clock slew at typical. The top
-of record is `top_r8`, routed with 11,502 detailed-route violations left and
-merged with the GDS of `slice_r2`. Its whole sign-off run fails in the groups
-that `signoff/pending` lists, each with its figure. The floorplan at HEAD
-(run `top_r9b`: a wider west block, the core a row inside the die, hold
-repair with delay cells) brought the global-route overflow in the west block
-from 1,942 to 266 and detailed routing from 11,502 violations to 51 in seven
-passes, but the router was killed twice for memory in its guide-tiles pass,
-so that top has no routed database yet. The open items are these:
++3.7 ps of hold, 0.82% of drop and 31.9 ps of clock slew at typical. Both
+levels have GDS from the flow at one commit: `top_r9b` is routed with 95
+detailed-route violations left and merged with `slice_r5`. The top's whole
+sign-off run was made on the previous top, `top_r8`, and a partial run
+(timing, routing, grid, LVS, IR, clocks, electrical) on `top_r9b`. Every
+failure stands in `signoff/pending` with its figure. The open items are these:
 
-- Top routing: `top_r8` leaves 2,046 shorts, four fifths of its violations in
-  the west block, and 16 of 19 rule items of the deck fail there. `top_r9b`
-  took detailed routing from 39,092 violations to 51, and was killed when the
-  router reached all 48 GB of the machine; the flow now stops after five
-  passes (`runs/top_route.rst`).
-- Top IR drop: 14.56% of VDD at the slices against the top's 2% share, and
-  VSS not measured while its lowest rail is cut off. The solver feeds each
-  slice's current into the midpoints of its minimum-width M6 strap pins, and
-  the top's own grid reads 2.4% without the slices. A study on copies of the
-  sign-off's script put supply pins written as short pieces in the slice
-  abstract, with M8 at twice the density and 8 um M9 straps, at 1.9%.
-- Top timing and clocks: -146.4 ps of setup (u_index_port to u_resolve) and
-  -12.3 ps of hold on a scan path at the fast corner; port registers spread
-  75.3 ps around the mean arrival (44.4 ps allowed) and 28 clock pins reach
-  74.1 ps of slew at typical. At the fast corner the west block is clocked
-  about 110 ps after the mean, because the spine's long wires slow less than
-  the cells of the other branches.
-- The lowest VSS rail of `top_r8` lies on the die edge (189 pins cut off).
-  The floorplan at HEAD puts the core a row inside the die.
+- Top routing: `top_r9b` leaves 95 violations (64 shorts) after six passes.
+  The router's next pass, a guide-tiles pass, took all 48 GB of the machine
+  twice and was killed, so the flow stops before it (`runs/top_route.rst`).
+  drc was last run on `top_r8`.
+- Top IR drop: 14.73% of VDD and 16.78% of VSS at the slices against the
+  top's 2% share. The solver feeds each slice's current into the midpoints of
+  its minimum-width M6 strap pins, and the top's own grid reads 2.4% without
+  the slices. A study on copies of the sign-off's script put supply pins
+  written as short pieces in the slice abstract, with M8 at twice the density
+  and 8 um M9 straps, at 1.9%.
+- Top timing: -98.7 ps of setup at SS (AXI read data into the west stations)
+  and -24.0 ps of hold at FF on 94 endpoints. Repair on the global routes did
+  not finish its first move in 40 CPU minutes, so an ECO on the routed top is
+  next.
+- Clocks: port registers spread 76.2 ps around the mean arrival (44.4 ps
+  allowed), and 10 clock pins reach 64.9 ps of slew at typical. At the fast
+  corner the west block is clocked about 110 ps after the mean, because the
+  spine's long wires slow less than the cells of the other branches, and the
+  registers beside the slice boundaries are not within 30 ps.
 - The top stitches its own scan flops between the slices, which the RTL does
   not describe, so the RTL and equivalence checks see 22 slice `scan_in` pins
   rewired.
@@ -67,18 +64,18 @@ of CI.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +4.6 ps setup at SS (output path; +33.3 ps inside), +3.7 ps hold at FF, both modes met | `slice_r5`, sign-off at `bda52c6` |
-| Core clock, top | 888 ps | -146.4 ps setup at SS, -12.3 ps hold at FF, routed with 11,502 violations left | `top_r8` at `5f2310d`, whole sign-off at `5841efd` |
-| Registers across a slice boundary | within 30 ps | port registers up to 75.3 ps from the mean arrival at SS (44.4 ps allowed); flat timing across the boundaries -5.8 ps setup and -17.6 ps hold | `top_r8` sign-off; `make flat-timing` on `top_r8` with `slice_r2` |
+| Core clock, top | 888 ps | -98.7 ps setup at SS, -24.0 ps hold at FF, routed with 95 violations left (`top_r8`: -146.4 and -12.3 ps) | `top_r9b` at `1db7fb9` with the later routing limits, partial sign-off |
+| Registers across a slice boundary | within 30 ps | port registers up to 76.2 ps from the mean arrival at SS (44.4 ps allowed); slice registers 694 to 849 ps against the top's neighbours 351 to 838 ps at SS | `top_r9b` sign-off (partial) and route report |
 | Ring clock | 5 ns, asynchronous | met in the slice | `slice_r5` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
 | Slice cells | about 24,000 (estimate) | 42,143 placed after routing (36,801 at synthesis) | `slice_r5` |
-| Top cells | about 16,000 (estimate) | 38,815 at synthesis, 63,237 placed after routing with the repeaters and hold buffers (400,381 with the eight slices) | `top_r8`, `make check-slvt` |
+| Top cells | about 16,000 (estimate) | 38,815 at synthesis, 58,673 placed after routing with the repeaters and hold cells (395,817 with the eight slices) | `top_r9b`, `make check-slvt` |
 | Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.3% | `make check-util` (`slice_r5`) |
-| SLVT share | at most 35% of cells | 17.4% (slice), 23.9% (top), 18.4% overall | `make check-slvt` (`slice_r5`, `top_r8`) |
-| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r8`) |
+| SLVT share | at most 35% of cells | 17.4% (slice), 25.8% (top), 18.6% overall | `make check-slvt` (`slice_r5`, `top_r9b`) |
+| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r9b`) |
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
 | Reserved M6 tracks | empty in the routed slice, supplies included | 0 of 8,890 M6 shapes too close | `make check-reserved` (`slice_r5`) |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 14.56% VDD, VSS not measured (rail cut off); the sum fails | `slice_r5` and `top_r8` sign-off, `make check-ir-sum` |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 14.73% VDD and 16.78% VSS; sums 15.54% and 17.58% | `slice_r5` sign-off, `top_r9b` partial sign-off, `make check-ir-sum` |
 | Flat timing, both modes | met with extracted parasitics | -146.4 ps setup at SS, -16.8 ps (SS) and -17.6 ps (FF) hold, both modes | `make flat-timing` on `top_r8` with `slice_r2` |
 | Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,450 (top, through the slices) | `make scan-flush` (`slice_r5`, `top_r8`) |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
