@@ -455,12 +455,42 @@ sign-off by its own terms) gave::
     electrical   89 pins over 320 ps at SS             81 pins over at SS
     ir           VDD 14.56%, VSS not run               VDD 14.73%, VSS 16.78%
 
-The grid row of ``signoff/pending`` is removed, and the other rows give the
-figures of ``top_r9b`` where it was judged. drc, equiv, rtl, the function
-groups and levels were not run on ``top_r9b``; their figures stay those of
-``top_r8``'s whole run. The hold misses grew because the tree's hold repair
+A second partial run took the groups of layout and structure that the first
+left out (``--only drc,equiv,rtl,macros,levels,structure,size,placement,
+power,corners,sdc,constrained,exceptions,design,crossings,antenna -j 10``,
+24 minutes)::
+
+    SIGNOFF PARTIAL ege_top (not signed off): 12 passed; open: equiv, rtl, drc
+      drc    rule/V5.S.1-2-3: 3 of 'Min. spacing between V5 : 33nm' at (49.52, 53.58),
+             (243.06, 126.35), (238.28, 16.88)
+      equiv, rtl   the 22 rewired slice scan_in pins, as before
+      levels       passes (the slice's own run passes)
+
+So the deck finds three markers on ``top_r9b`` against 16 failing rule items
+on ``top_r8``. The grid row of ``signoff/pending`` is removed, and the other
+rows give the figures of ``top_r9b``. The function groups (bench, coverage,
+mutants, gate simulation) were not run on ``top_r9b``; they read the same RTL
+and synthesis as ``top_r8``, whose whole run passed them. The hold misses grew because the tree's hold repair
 stopped 4.4 ps short and nothing repaired hold after it; setup improved by
 48 ps with the west block's detours gone.
+
+Flat timing (``make flat-timing``: ``top_r9b``'s netlist and parasitics with
+``slice_r5``'s for each of the eight instances)::
+
+    corner mode    setup WNS    setup TNS   hold WNS     hold TNS  cross setup  cross hold
+    slow   func        -72.5      -4489.9      -25.6       -293.1        -29.1       -25.6
+    slow   shift       204.5          0.0      -25.6       -293.1        211.4       -25.6
+    fast   func        162.5          0.0      -18.7       -629.3        327.5       -18.7
+    fast   shift       469.2          0.0      -18.7       -629.3        475.2       -18.7
+
+    slow func setup -29.1  u_ar_mid_7/in_ready -> u_slice_7/u_fetch/u_ar_queue.out_data[17]
+    slow func hold  -25.6  u_slice_7/u_decomp/tile_data[40] -> u_tile_east_7/spare_q[40]
+
+The boundary paths are the ready signals of the channel stations into the
+slices (setup) and the slices' tile data into the east block's stations
+(hold), which the spread of clk arrivals in the route report explains: the
+top's registers beside a slice are clocked anywhere from 351 to 838 ps at the
+slow corner, against 694 to 849 ps for the slice's own.
 
 .. image:: img/top_route9b.png
    :width: 700

@@ -25,14 +25,16 @@ run on `slice_r5` ends in SIGNOFF PASS (27 groups), with +4.6 ps of setup,
 +3.7 ps of hold, 0.82% of drop and 31.9 ps of clock slew at typical. Both
 levels have GDS from the flow at one commit: `top_r9b` is routed with 95
 detailed-route violations left and merged with `slice_r5`. The top's whole
-sign-off run was made on the previous top, `top_r8`, and a partial run
-(timing, routing, grid, LVS, IR, clocks, electrical) on `top_r9b`. Every
-failure stands in `signoff/pending` with its figure. The open items are these:
+sign-off run was made on the previous top, `top_r8`; on `top_r9b` every
+group was run except the function groups (bench, coverage, mutants, gate
+simulation), which read the same RTL and synthesis and passed on `top_r8`.
+Every failure stands in `signoff/pending` with its figure. The open items are
+these:
 
 - Top routing: `top_r9b` leaves 95 violations (64 shorts) after six passes.
   The router's next pass, a guide-tiles pass, took all 48 GB of the machine
   twice and was killed, so the flow stops before it (`runs/top_route.rst`).
-  drc was last run on `top_r8`.
+  Sign-off's drc finds three V5 spacing markers among them.
 - Top IR drop: 14.73% of VDD and 16.78% of VSS at the slices against the
   top's 2% share. The solver feeds each slice's current into the midpoints of
   its minimum-width M6 strap pins, and the top's own grid reads 2.4% without
@@ -76,8 +78,8 @@ of CI.
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
 | Reserved M6 tracks | empty in the routed slice, supplies included | 0 of 8,890 M6 shapes too close | `make check-reserved` (`slice_r5`) |
 | Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 14.73% VDD and 16.78% VSS; sums 15.54% and 17.58% | `slice_r5` sign-off, `top_r9b` partial sign-off, `make check-ir-sum` |
-| Flat timing, both modes | met with extracted parasitics | -146.4 ps setup at SS, -16.8 ps (SS) and -17.6 ps (FF) hold, both modes | `make flat-timing` on `top_r8` with `slice_r2` |
-| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,450 (top, through the slices) | `make scan-flush` (`slice_r5`, `top_r8`) |
+| Flat timing, both modes | met with extracted parasitics | -72.5 ps setup at SS, -25.6 ps (SS) and -18.7 ps (FF) hold; across the slice boundaries -29.1 ps setup and -25.6 ps hold | `make flat-timing` on `top_r9b` with `slice_r5` |
+| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,450 (top, through the slices) | `make scan-flush` (`slice_r5`, `top_r9b`) |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | `signoff --only mutants` |
 
