@@ -206,7 +206,7 @@ Detailed routing of top_r8
 --------------------------
 
 The global routes of ``top_r8`` (ten rounds, overflow 9,874) went through
-detailed routing with the limit lowered to two passes for this session (the
+detailed routing with the limit lowered to two passes for time (the
 flow's setting is 20), 46 minutes on 10 threads and 22 GB::
 
     [INFO DRT-0199]   Number of violations = 48529.     (first pass)
@@ -437,7 +437,7 @@ The route report (extracted parasitics, a corner a session)::
       u_slice_4  592.3   776.2 848.9   392.9 837.9
       u_slice_7  510.0   693.8 766.6   445.1 760.7
 
-There was not time for a whole sign-off run on ``top_r9b`` in this session.
+No whole sign-off run was made on ``top_r9b``.
 A partial one (``signoff run signoff/ege_top.toml -j 12 --only
 parasitics,slack,routing,grid,lvs,ir,clocks,electrical``, 10 minutes, no
 sign-off by its own terms) gave::
