@@ -31,3 +31,9 @@ name = ["clk", "ring_clk"]
 modes = ["shift"]
 period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: a 1:2 rectangle at 46% starting utilization
+# (90.72 x 181.44 um).
+[[goal]]
+figure = "die_area_um2"
+max = 16461

@@ -66,3 +66,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_rows_per_kcycle"  # FIGURE rows_per_kcycle, sustained workload on directory hits
 min = 2000                        # 2 rows a cycle, 2.25 billion rows/s at 1.125 GHz
+
+# Outline at RTL freeze: eight slices of 90.72 x 181.44 um, seven channels at
+# their 12 um limit and the end blocks of the frozen floorplan
+# (884.064 x 182.25 um).
+[[goal]]
+figure = "die_area_um2"
+max = 161121
