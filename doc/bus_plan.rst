@@ -129,26 +129,26 @@ in the channels it uses M1 to M7, and it changes layer and places repeaters in
 the channels. M7 over the slices carries power only.
 
 Inside the slice each lane is an M6 wire on the first track of a triplet (y =
-0.080 + 0.192j um from the slice origin), with an input buffer at its west or
-east pin and an output buffer at the other, fixed in the rows nearest the pins,
-and no register. Its two pins sit on that track on the west and east edges. The
-562 lanes take the middle 562 of the triplets, which leaves 191 below and 192
-above, and the 56 west-bound lanes are spread evenly among the east-bound
-ones. After global routing each lane's route guides are replaced by a via
-stack at each buffer pin and one M6 run between them. Without this the
-router took 371 of the 562 lanes down to M4 in run ``slice_r1``, and the worst
-lane took 110 ps, over its budget. Lanes also cross over the
-SRAMs, which block only M1 to M4. The slice's functional pins are on M4 in the
-band between the SRAM rows.
+0.080 + 0.192j um from the slice origin), with an input buffer (BUFx8) at its
+west or east pin and an output buffer (BUFx6f) at the other, fixed in the rows
+nearest the pins, and no register. Its two pins sit on that track on the west
+and east edges. The 562 lanes take the middle 562 of the triplets, which leaves
+191 below and 192 above, and the 56 west-bound lanes are spread evenly among
+the east-bound ones. After global routing each lane's route guides are
+replaced by a via stack at each buffer pin and one M6 run between them.
+Without this the router took 371 of the 562 lanes down to M4 in run
+``slice_r1``, and the worst lane took 110 ps, over its budget. Lanes also
+cross over the SRAMs, which block only M1 to M4. The slice's functional pins
+are on M4 in the band between the SRAM rows.
 
 Two placements of a lane meet across a channel at the same height, so a signal
 that stays on lanes needs only a short M6 jumper in the channel and no
-repeater. A signal on a reserved track gets a repeater in every channel it
-crosses and in the area at each end of each crossing, so every top wire over
-a slice runs between two repeaters and no unbuffered top segment is longer
-than one slice pitch (102.384 um). A signal that moves between a lane and a
-reserved track does so in a channel, through that channel's repeater. The
-placed top has 7,130 repeaters (run ``top_r8``).
+repeater. A signal on a reserved track gets a repeater (BUFx4) in every
+channel it crosses and in the area at each end of each crossing, so every top
+wire over a slice runs between two repeaters and no unbuffered top segment is
+longer than one slice pitch (102.384 um). A signal that moves between a lane
+and a reserved track does so in a channel, through that channel's repeater.
+The placed top has 7,130 repeaters (runs ``top_r8`` to ``top_r10``).
 
 Each signal keeps one reserved track over its whole run, and a station
 register passes its signal on at the same height, so a signal crosses every
@@ -158,9 +158,54 @@ the signal's pins, and fixes each repeater on a row whose pins lie in its
 track's gcell of the global router (0.57 um, three reserved tracks). The
 tracks within 3 um of mid-height stay free for the clock trunks, and every
 gcell that holds one of the slice's M6 supply straps gives up one track to
-the top's vias onto it. Over slice 1, the fullest position, 826 of the 945
-tracks are used (run ``top_r8``), more than the 803 of the plan. Where the
-23 extra signals come from has not been traced yet.
+the top's vias onto it.
+
+
+Reserved tracks on the routed top
+---------------------------------
+
+We counted the top's wiring over each slice on the routed database of run
+``top_r10`` (``6_final.odb``, read at commit ``9f9bbb4``). A net counts over
+a slice when it has a wire at least 1 um inside the slice's edges, so that
+the pin access at the edges is left out. A track counts as used when such a
+wire lies on it. The table separates the crossing buses from the nets of
+``clk``, ``ring_clk``, the two resets and ``scan_en``. ``clk`` crosses slices
+0 to 3 twice, on its feed to channel 3|4 and on the chain back to the west
+block, and the ``ring_clk`` tree crosses slices 0 to 4 on two nets.
+
+=====  ========  ==========  ===========  ===========  ===========  =======
+Slice  Planned   Bus nets    Clock and    Tracks used  of 945       Overlaps
+       on M6                 reset nets
+=====  ========  ==========  ===========  ===========  ===========  =======
+0      803       795         7            793          83.9%        9
+1      756       748         7            745          78.8%        11
+2      709       702         7            700          74.1%        9
+3      662       655         7            654          69.2%        8
+4      615       608         6            607          64.2%        7
+5      568       561         5            558          59.0%        8
+6      521       515         5            513          54.3%        7
+7      523       517         3            515          54.5%        6
+=====  ========  ==========  ===========  ===========  ===========  =======
+
+Every position stays within the plan's 85% (803 tracks), and the fullest is
+slice 0 with 793. Each position carries 6 to 8 bus nets fewer than the plan
+counts, and we have not traced which. The flow's own assignment on
+``top_r10`` reported 817, 826, 779, 732, 682, 632, 585 and 529 signals over
+slices 0 to 7 (counted over the top's 950 tracks, message FLW-0990), up to
+71 more than the routed top carries. That count was taken before global
+placement and has not been reconciled with the routed one either.
+
+The last column counts tracks on which two nets overlap over the slice. These
+are shorts, and they are among the 72 M6 shorts that the routing group of
+``top_r10``'s sign-off lists (for example ``channel_0_1_wire_622`` and
+``channel_0_1_wire_627`` on the track at y = 162.640 um over slice 0). Six
+nets also leave the reserved tracks over a slice, which the top may not do:
+``channel_0_1_wire_972`` over slice 0 (a slice track at y = 16.656 um and M5),
+``channel_1_2_wire_1151`` over slice 1, ``channel_1_2_wire_3621`` over
+slice 2, and ``channel_6_7_wire_4345``, ``_5061`` and ``_5065`` on M3 to M5
+near slice 7's east edge. Sign-off reports each of them as a short with the
+slice. Both kinds are detailed-route violations of ``top_r10`` and must be gone
+before the top can pass.
 
 
 Buses
@@ -237,20 +282,175 @@ of extra buffers in its own area, enough to put it four hops from channel
 "Clocks".
 
 
-Timing of a hop
----------------
+Slice port budgets
+------------------
 
-A path between a slice pin and a station has 360 ps outside the slice, and a
-lane has a budget of 101 ps across the slice. The longest such path on M6 is
-slice 0's tile to its station in channel 4|5, which crosses slices 1 to 4 with
-a repeater in each channel, about 410 um. The longest on lanes cross three
-slices: the R and AR bundles of slice 7 between channel 3|4 and the slice, and
-the tile of slice 4 to the east port. At the lane budget these take 303 ps,
-which leaves 57 ps for the station register's clock to output or setup and
-the channel jumpers. The slice's timing views give
-the real lane delay, and the top's timing has to show that these paths close.
-The hops between two stations, from channel 3|4 to the west port and from
-channel 4|5 to the east port, lie wholly in the top and have the whole cycle.
+The slice is closed on its own, so each of its ports has a budget, the part
+of the cycle used outside the slice. As at the top's ports it is counted from
+the mean clock arrival at the slice's registers. An input may arrive up to
+its budget after the clock edge, and an output must leave its budget of the
+cycle to the logic outside. The minimum is 0 everywhere. Each budget is what
+the path outside the slice needs, and the slice keeps the rest of the cycle
+less the 27 ps of setup uncertainty.
+
+The request bus and the credit chain run from the registers of one slice
+straight to those of the next, across a channel and with no register in the
+top. With an output budget of 520 ps a slice keeps 888 - 27 - 520 = 341 ps
+from its register to the pin, and with an input budget of 400 ps it keeps
+888 - 27 - 400 = 461 ps from the pin to its register. Each budget is then the
+neighbour's own part plus 29 ps for the wire across the channel and 30 ps for
+the clock skew allowed between the two slices:
+
+* input: 341 + 29 + 30 = 400 ps,
+* output: 461 + 29 + 30 = 520 ps.
+
+The ring is built the same way on its 5 ns clock (2,373 or 2,473 ps for the
+neighbour, 97 ps of wire and 30 ps of skew), which gives 2,500 and 2,600 ps.
+
+A station path runs between a slice pin and a station register in the top.
+The longest one on M6 is slice 0's tile to its station in channel 4|5, which
+crosses slices 1 to 4 with a repeater in each channel, about 410 um. Such a
+hop gets 360 ps, the same as the top's AXI ports, for the station's clock to
+output or setup time, the repeaters, the M6 wire and 30 ps of skew, and the
+slice keeps 501 ps. The top times these hops against the slice's timing
+views. On ``top_r10`` at sign-off two registered ready paths miss at SS, by
+18.7 ps (``tile_ready`` from ``u_tile_mid_1`` to slice 1) and 7.2 ps
+(``axi_arready`` from ``u_ar_mid_7`` to slice 7), and a tile path into
+``u_tile_mid_3`` misses hold by 19.7 ps at FF. Every other hop closes.
+
+A lane has no register. Its input and output budgets of 380 ps leave
+888 - 27 - 380 - 380 = 101 ps from pin to pin for the two lane buffers and
+90.72 um of M6. The longest paths on lanes cross three slices: the R and AR
+bundles of slice 7 between channel 3|4 and the slice, and the tile of slice 4
+to the east port. They take 3 x 101 = 303 ps of the 360 ps that the station
+hop has, which leaves 57 ps for the station register and the channel jumpers.
+
+Scan ports get half the shift period (5 ns), and in ``func`` mode half of the
+888 ps. The resets are asynchronous. Their assertion must reach the reset
+synchronizers within one cycle of their own clock, with the clock latency
+ignored, and removal and hold are not timed.
+
+The table gives every port group with its budgets as set in
+``constraints/ege_slice.sdc``, and the worst slack that run ``slice_r5`` met
+against them at sign-off (commit ``bda52c6``): setup at SS, the worse of the
+two modes, and hold at FF, where the two modes agree. All figures are in ps.
+An output group's slack is that of its worst port. An input group's is the
+worst among the registers whose worst path starts at one of its ports, so an
+input whose paths are all beaten by a path from inside does not show.
+
+.. list-table:: Slice port budgets and slack at sign-off (``slice_r5``)
+   :header-rows: 1
+   :widths: 16 26 9 9 22 9 9
+
+   * - Group
+     - Ports
+     - Input
+     - Output
+     - Derivation
+     - Setup slack in / out
+     - Hold slack in / out
+   * - request bus
+     - ``req_in_*`` and ``req_out_*``, 170 each
+     - 400
+     - 520
+     - neighbour's 341 or 461, channel wire 29, skew 30
+     - +161.6 / +118.7
+     - +11.1 / +45.9
+   * - credit chain
+     - ``crd_in`` (7), ``crd_out`` (8)
+     - 400
+     - 520
+     - as the request bus
+     - +269.7 / +147.1
+     - +18.6 / +65.4
+   * - AXI AR
+     - ``axi_arready`` in, ``axi_arvalid``, ``arid``, ``araddr``, ``arlen``
+       out (55)
+     - 360
+     - 360
+     - station hop of up to 410 um, skew 30
+     - +96.4 / +337.6
+     - +28.9 / +49.2
+   * - AXI R
+     - ``axi_rvalid``, ``rid``, ``rdata``, ``rresp``, ``rlast`` in (138),
+       ``axi_rready`` out
+     - 360
+     - 360
+     - as AR
+     - +161.3 / +361.3
+     - +17.0 / +55.8
+   * - tile link
+     - ``tile_ready`` in, ``tile_valid``, ``data``, ``scale``, ``poison``,
+       ``last`` out (147)
+     - 360
+     - 360
+     - as AR
+     - +88.7 / +313.4
+     - +21.0 / +48.7
+   * - east lanes
+     - ``thru_e_in``, ``thru_e_out``, 506 each
+     - 380
+     - 380
+     - 101 across the slice
+     - +5.7
+     - +27.3
+   * - west lanes
+     - ``thru_w_in``, ``thru_w_out``, 56 each
+     - 380
+     - 380
+     - 101 across the slice
+     - +4.6
+     - +28.1
+   * - ring
+     - ``ring_in_*``, ``ring_out_*``, 33 each, on ``ring_clk``
+     - 2,500
+     - 2,600
+     - neighbour's 2,373 or 2,473, wire 97, skew 30
+     - +2,028.8 / +2,109.1
+     - +12.1 / +52.7
+   * - scan, chains 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 5,000
+     - 5,000
+     - half the shift period (444 in ``func``)
+     - +202.3 / +236.0 (``func``)
+     - +5.5 / +45.1
+   * - scan, chain 7
+     - ``scan_in[7]``, ``scan_out[7]``, on ``ring_clk``
+     - 5,000
+     - 5,000
+     - half the shift period (2,500 in ``func``)
+     - +2,346.2 / +2,305.7 (``func``)
+     - +23.4 / +68.2
+   * - scan enable
+     - ``scan_en``
+     - 5,000
+     - \-
+     - half the shift period
+     - not timed
+     - not timed
+   * - resets
+     - ``rst_n``, ``ring_rst_n``
+     - 888, 5,000
+     - \-
+     - one cycle of the own clock to the synchronizers
+     - +620.5, +4,920.4 (recovery)
+     - not timed
+   * - clocks
+     - ``clk``, ``ring_clk``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+``scan_en`` is held constant by case analysis in both modes, so sign-off
+times no path from it. Five AR outputs are constant in the slice
+(``axi_araddr[3:0]``, because rows are read in 16-byte beats, and
+``axi_arid[4]``) and have no timed path. The lanes have the smallest setup
+slack of the slice, 4.6 ps at ``thru_w_out[54]``. These figures come from the
+sign-off's own timing records of ``slice_r5`` and were read at commit
+``9f9bbb4``.
 
 
 Latency per slice
@@ -278,11 +478,14 @@ Slice  R in   AR out  tile out  R in + tile   request  credit  ring
 Each of the R and tile paths is within the 4 cycles allowed, and their sum is
 3 for every slice. A word takes 9 ring cycles from ``ring_in`` to ``ring_out``.
 
-``make latency`` (``scripts/latency/run.sh`` at commit b7ed912) measured
-these in Icarus with all eight slices fetching real rows. It times every beat
-between the top's port and the slice's pins, with ``axi_arready`` and
-``tile_ready`` held high, and fails when a slice's R or tile figure is above 4
-cycles or when two slices have different sums.
+``make latency`` (``scripts/latency/run.sh``) measures these in Icarus on the
+RTL with all eight slices fetching real rows. It times every beat between the
+top's port and the slice's pins, with ``axi_arready`` and ``tile_ready`` held
+high, and fails when a slice's R or tile figure is above 4 cycles or when two
+slices have different sums. The table is its run at commit ``9f9bbb4``, whose
+RTL is that of the freeze (``450c89d``), and it ended in ``LATENCY PASS``.
+Each slice saw 36 R beats (slice 7 saw 40) and 32 tile beats, and
+``idx_ready`` was high from edge 3.
 
 =====  ==========  ============  ==========  ==========  ==============  ===============
 Slice  R, cycles   tile, cycles  R + tile    AR, cycles  ``axi_rready``  first credit
