@@ -65,9 +65,71 @@ Clocks and resets
 
 ``clk`` is the core clock, 888 ps at the slow corner. ``ring_clk`` is 5 ns and
 asynchronous to ``clk``. In ``shift`` mode both run at 10 ns. The top's clock
-tree is balanced to its own port registers and to the registers inside the
-slices, and the insertion delay from each clock pin is in the Liberty view for
-the chip's tree to balance against.
+tree feeds channel 3|4 first and gives every slice pin and every group of the
+top's registers the same number of buffer hops from there, as the
+specification's section Clocks describes. The top has no Liberty view yet, so
+the chip's tree must balance against the insertion delays below.
+
+The figures are nominal arrivals in ps, the mean of the early and late
+arrival under the 5% derate. They were read with OpenSTA on each level's
+final database with its own SPEF, one corner a session, with the corner's
+cell and SRAM Liberty and, in the top, the slice's view of that corner
+(commit ``9f9bbb4``). Inside the slice (run ``slice_r5``), from its ``clk``
+and ``ring_clk`` pins to its 7,106 and 53 registers:
+
+======  =========  ==========  =========  ==============  ===============  ==============
+Corner  ``clk``    ``clk``     ``clk``    ``ring_clk``    ``ring_clk``     ``ring_clk``
+        min        mean        max        min             mean             max
+======  =========  ==========  =========  ==============  ===============  ==============
+SS      213.2      243.5       272.0      69.0            71.3             74.3
+TT      155.8      179.5       199.5      50.7            52.8             55.1
+FF      123.9      144.0       160.4      40.6            42.6             44.5
+======  =========  ==========  =========  ==============  ===============  ==============
+
+The means are the arrivals that the slice's port budgets count from, and the
+slice's sign-off reports the same three. The slice's Liberty views carry
+their own range of the ``clk`` tree (183.8 to 256.6 ps slow, 138.1 to 190.6
+typical, 112.2 to 154.3 fast).
+
+In the top (run ``top_r10``), from the ``clk`` port to each slice's ``clk``
+pin:
+
+=====  =====  =====  =====
+Slice  SS     TT     FF
+=====  =====  =====  =====
+0      498.7  404.2  347.2
+1      504.2  410.5  354.5
+2      504.6  411.5  355.5
+3      521.3  427.4  370.7
+4      551.6  453.9  394.6
+5      527.3  430.8  372.9
+6      503.0  408.9  352.7
+7      496.7  401.5  344.8
+=====  =====  =====  =====
+
+and to the top's own 9,359 ``clk`` registers, by area:
+
+============  =========  =======================  =======================  =======================
+Area          Registers  SS min / mean / max      TT min / mean / max      FF min / mean / max
+============  =========  =======================  =======================  =======================
+west block    4,809      707.7 / 730.5 / 758.1    559.3 / 576.4 / 597.6    471.7 / 485.4 / 502.8
+channel 3|4   1,006      786.6 / 805.1 / 832.9    628.0 / 642.0 / 663.4    532.7 / 544.3 / 562.4
+channel 4|5   1,182      805.4 / 909.9 / 934.8    636.0 / 713.1 / 731.6    534.9 / 596.9 / 613.6
+east block    2,362      718.3 / 831.8 / 871.8    563.2 / 646.7 / 677.8    471.3 / 537.3 / 563.2
+all           9,359      707.7 / 786.7 / 934.8    559.3 / 618.4 / 731.6    471.3 / 518.9 / 613.6
+============  =========  =======================  =======================  =======================
+
+``ring_clk`` reaches the slices' pins at 337.9 to 434.1 ps (SS), 268.8 to
+353.8 (TT) and 231.8 to 311.2 (FF), and the top's 84 ring registers in the
+west block at 528.3 to 537.7, 389.8 to 398.0 and 314.4 to 321.9 ps.
+
+A slice's registers lie at its pin's arrival plus the slice's own mean, for
+example 498.7 + 243.5 = 742.2 ps for slice 0 at SS, level with the west
+block's 730.5 ps. The tile stations are not level with their slices. Channel
+4|5's registers average 909.9 ps against 795.1 ps in slice 4 and 770.8 ps in
+slice 5, and the east block's 831.8 ps against 740.2 ps in slice 7, so they
+lie 92 to 139 ps late where the plan allows 30 ps. Most of it comes from the
+gated banks of the tile stations (specification, section Clocks).
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted
 and released asynchronously, since every level synchronizes them itself.
@@ -112,7 +174,8 @@ Port budgets
 The budget in the interface specification's top port table is the part of the
 cycle that the chip may use outside the block. An input may arrive up to that
 long after the clock edge at the top's port registers, and an output leaves the
-chip that much of the cycle to reach its register. They are 480 ps for the
+chip that much of the cycle to reach its register. The slice's own budgets,
+which only the top sees, are derived in the bus plan. They are 480 ps for the
 index stream, 360 ps for the read ports, 400 ps for the tile links, 2.5 ns for
 the ring and half the shift period for scan. The views assume a
 ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output, and a heavier
@@ -122,16 +185,76 @@ load or a weaker driver must be timed by the integrator.
 Power
 -----
 
-The top's grid ends on M8 and M9, which it expects to be fed at bump sites on a
-50 um grid with VDD and VSS alternating. The top's share of the static IR drop,
-2.0% per rail, is computed with its sources at those sites, so the chip must
-feed at least that densely. The slices take their supply from the top through
-M7 straps and need no connection of their own. The M9 straps stand in VDD and
-VSS pairs every 10 um, and a bump column falls on a pair at x = 24.2 + 50 i
-um (VDD) and 2.0 um east of it (VSS). On the sustained workload the strip
-draws 449 mW, 412 mW of it in the eight slices, and the drop from the bumps
-is 1.63% of VDD and 1.91% of VSS (run ``top_r10``), each taken at one point
-of the strap under the bump.
+The strip takes VDD and VSS at bump sites on its M9 straps and carries them
+down to the slices' supply pins. The top's grid, from the bumps down:
+
+=====  =====================================  ========
+Layer  Straps                                 Pitch
+=====  =====================================  ========
+M9     1.6 um, VDD and VSS in pairs           10 um
+M8     2.0 um                                 6.12 um
+M7     0.544 um, over the slices and the      5.4 um
+       top's own area
+M6     0.288 um, the top's own area only      5.4 um
+M5     0.12 um, the top's own area only       2.7 um
+M1/M2  rails                                  0.54 um
+=====  =====================================  ========
+
+The bump sites lie on a 50 um grid with VDD and VSS alternating. A column
+stands every 50 um, with VDD at x = 24.2 + 50 i um and VSS 2.0 um east of
+it, each on one M9 pair, and along a column the two nets alternate every
+50 um. Over the 881.712 um strip that is 36 sites of each net. The top's share
+of the drop was computed with its sources there, so the chip must feed the
+strip at least that densely.
+
+The slices have no supply connection of their own. Their supply pins are the
+minimum-width M6 straps on their own tracks, and the top reaches them with V6
+vias from its M7 straps. Each level's drop is taken at the typical corner
+(0.70 V) on the activity of the sustained workload, and the two add:
+
+=====  ===========================  ======  ======  =====  =========================
+Level  Measured from                VDD     VSS     Share  Run
+=====  ===========================  ======  ======  =====  =========================
+slice  its M6 supply pins           0.82%   0.80%   1.0%   ``slice_r5`` sign-off
+top    the bumps, to the slice      1.63%   1.91%   2.0%   ``top_r10`` whole sign-off
+       pins and the top's cells                            (commit ``cf32abc``)
+sum                                 2.45%   2.71%   3%     ``make check-ir-sum``
+=====  ===========================  ======  ======  =====  =========================
+
+On that workload the strip draws 449 mW, 412 mW of it in the eight slices
+(51.5 mW each, the slice's own sign-off figure). The top's worst nodes are the
+east block's corner cells, farthest from the bumps, and the slice pins see
+1.35% or less on VDD. The solver feeds each site as a 1.6 um square of the
+M9 strap under its bump.
+
+
+Slices in the top
+-----------------
+
+The slice's abstract blocks M1 to M5 over the whole slice and, on M6, the
+slice's own two tracks of every triplet. Every third M6 track counted from the
+slice's origin (y = 0.016 + 0.192 j um in the slice) is reserved for the top,
+945 tracks over the slice's 181.44 um. Over a slice the top may place only:
+
+* signal wires on the reserved M6 tracks, one signal on a track,
+* its M7 power straps and their V6 vias onto the slice's M6 supply pins.
+
+It places no cell over a slice, routes no signal on M1 to M5 or on M7 there,
+and never routes on the slice's own M6 tracks. The routed slice leaves every
+reserved track empty, supplies included (``make check-reserved`` on
+``slice_r5``: 0 of 8,890 M6 shapes too close).
+
+The bus plan fills at most 85% of the reserved tracks (803) and leaves the
+rest for the clock trunks, the resets, ``scan_en`` and the router. On the
+routed ``top_r10`` slice 0 is the fullest with 793 tracks (83.9%), and the
+bus plan gives the count over every slice. That top does not yet keep to the
+rules above: over the slices 65 reserved tracks carry two nets that overlap,
+and six nets leave the reserved tracks for a slice track or for M3 to M5.
+Sign-off reports all of them as shorts.
+
+A top wire on a reserved track runs 0.064 um from the slice's lane and strap
+tracks on either side. Each level is extracted on its own, so neither level's
+timing nor the figures here include that coupling.
 
 
 Ties
@@ -161,3 +284,28 @@ is held high, both clocks run at 10 ns and both resets are held high. Every
 clock gate is open while ``scan_en`` is high. Capture uses ``func`` mode with
 ``scan_en`` low. ``make scan-flush`` reports the chain lengths from the final
 netlists.
+
+
+Estimates and open checks
+-------------------------
+
+The block is not signed off. The top of record, ``top_r10``, has -111.2 ps of
+setup at SS, -19.7 ps of hold at FF and 161 detailed-route violations (71 LVS
+shorts), and its LEF and Liberty views are not built. Every figure in these
+notes comes from that top and from ``slice_r5``, and the following rest on
+estimates or were not checked:
+
+* The SRAM timing views exist at the typical corner only. Every arc through an
+  SRAM is an estimate at SS and FF and carries a 10% derate.
+* The SRAM power is the specification's estimate (4 mW per 256x64, 3 mW per
+  128x64), and the drops are static only. Dynamic drop and electromigration
+  were not analysed.
+* The clock arrivals and all timing use each level's own extraction. The
+  merged layout has not been extracted flat, so the coupling between the top's
+  M6 wires and the slice's M6 tracks is missing everywhere.
+* The chip's own bump map is not known. The top's drop holds only for sources
+  at least as dense as the 50 um grid above.
+* The routed top carries 6 to 8 bus nets fewer over each slice than the bus
+  plan counts, and the flow's track assignment counted up to 71 more. Neither
+  difference has been traced.
+* Cell counts are estimates.
