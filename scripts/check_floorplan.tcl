@@ -114,8 +114,8 @@ if {$level eq "ege_slice"} {
   set west_patterns {clk rst_n ring_clk ring_rst_n scan_en scan_in* req_in_* ring_in_* axi_* crd_out* thru_e_in* thru_w_out*}
   set east_patterns {scan_out* req_out_* ring_out_* tile_* crd_in* thru_e_out* thru_w_in*}
 } else {
-  set west_patterns {clk rst_n ring_clk ring_rst_n scan_en scan_in* idx_* axi_* ring_in_*}
-  set east_patterns {scan_out* tile_* ring_out_*}
+  set west_patterns {clk rst_n ring_clk ring_rst_n scan_en scan_in* scan_out* idx_* axi_* ring_in_*}
+  set east_patterns {tile_* ring_out_*}
 }
 set misplaced {}
 set unplaced 0

@@ -57,7 +57,7 @@ reason = "bits 63 to 37 of each 64-bit index lane are reserved and ignored (inte
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the top's functional flops at the floorplan and are stitched by area after global placement into the eight chains that run through the slices, with a buffer at each scan port; the RTL passes the chains through the slices only"
+reason = "scan flops replace the top's functional flops at the floorplan; each chain runs from scan_in through the slices as the RTL connects them and then back west through the top's flops, stitched by area after global placement, to scan_out on the west edge, with a buffer at each scan port"
 
 # Each slice synchronizes both resets inside, which its own level checks.
 [[crossing]]

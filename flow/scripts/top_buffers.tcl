@@ -87,6 +87,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
   utl::info FLW 982 "pass $pass: $joined cells joined the region of their terminals"
 }
 
+# scan heads, so that the chains' return wires are crossings like the others
+source [file join [file dirname [info script]] top_scan_heads.tcl]
+
 # channel repeaters
 # A signal that crosses a slice on a reserved M6 track gets a repeater in
 # every channel that it crosses and in the area at each end of each crossing,

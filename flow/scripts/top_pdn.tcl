@@ -20,7 +20,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 5.4 -offset 2.0
+# pdngen ends an M7 strap at the middle of its last via, at the slices'
+# lowest M6 strap, and the via's enclosure then stands 11 nm past the end
+# (M7.AUX.3 in run top_r10). The straps run the die's whole height instead.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 5.4 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.06 -pitch 6.12 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10 -offset 4.2
 add_pdn_connect -grid top -layers {M1 M2}

@@ -1,7 +1,8 @@
 # Top pins by interface
-# Index stream, AXI ports, ring input, scan inputs, clocks and resets on the
-# west edge, tile links, ring output and scan outputs on the east edge. Each
-# edge alternates M4 and M6 so that about 1,800 pins fit on 181.44 um.
+# Index stream, AXI ports, ring input, scan ports, clocks and resets on the
+# west edge, tile links and ring output on the east edge. The scan chains
+# run east through the slices and come back west through the top's flops.
+# Each edge alternates M4 and M6 so that about 1,800 pins fit on 181.44 um.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -77,7 +78,7 @@ proc by_slice {names} {
   return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
 }
 
-set west [concat [top_pins {rst_n ring_clk ring_rst_n scan_en scan_in* ring_in_* idx_*}] [by_slice [top_pins {axi_*}]]]
-set east [concat [by_slice [top_pins {tile_*}]] [top_pins {ring_out_* scan_out*}]]
+set west [concat [top_pins {rst_n ring_clk ring_rst_n scan_en scan_in* scan_out* ring_in_* idx_*}] [by_slice [top_pins {axi_*}]]]
+set east [concat [by_slice [top_pins {tile_*}]] [top_pins {ring_out_*}]]
 spread_pins $west west $height
 spread_pins $east east $height

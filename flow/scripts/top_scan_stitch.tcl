@@ -1,41 +1,19 @@
-# Top scan flops onto the chains that run through the slices
+# Top scan flops onto the chains, behind the heads of each area
+# The heads were inserted before global placement (top_scan_heads.tcl): each
+# chain leaves the east slice and visits the areas from east to west, and in
+# each area its flops go between the head and whatever the head drove.
 source [file join [file dirname [info script]] top_areas.tcl]
+source [file join [file dirname [info script]] top_scan_common.tcl]
 
 set block [ord::get_db_block]
-set core_chains 7
-
-# The clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_root {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} break
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm A]
-    }
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return ""
-}
 
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Columns from west to east, up one column and down the next, so that a
-# chain enters an area on its west side and leaves it on its east side.
+# Columns from east to west, down one column and up the next, so that a
+# chain enters an area on its east side and leaves it on its west side.
 proc serpentine {flops} {
   if {![llength $flops]} {
     return {}
@@ -50,13 +28,13 @@ proc serpentine {flops} {
   set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
   set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   set column [expr {max(1000, int(sqrt(3.0 * $width * $height / [llength $flops])))}]
-  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
 
   set keyed {}
   foreach inst $flops x $xs y $ys {
-    set index [expr {($x - $west) / $column}]
-    set along [expr {$index % 2 ? -$y : $y}]
-    lappend keyed [list $index $along $x $inst]
+    set index [expr {($east - $x) / $column}]
+    set along [expr {$index % 2 ? $y : -$y}]
+    lappend keyed [list $index $along [expr {-$x}] $inst]
   }
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {lindex $item 3}]
 }
@@ -71,83 +49,85 @@ proc output_net {inst} {
   return $net
 }
 
-# slices and areas, west to east
-set slices {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend slices [list [[$inst getBBox] xMin] $inst]
-  }
-}
-set slices [lmap item [lsort -integer -index 0 $slices] {lindex $item 1}]
 set areas [strip_areas]
 set area_names [list west_block]
-for {set k 1} {$k < [llength $slices]} {incr k} {
+for {set k 1} {$k < [llength $areas] - 1} {incr k} {
   lappend area_names "channel_[expr {$k - 1}]_$k"
 }
 lappend area_names east_block
 
-# Scan flops by area and domain. Synchronizer flops were left plain by the
-# scan swap, so no chain can end on a first stage.
-set core [lrepeat [llength $areas] {}]
-set ring [lrepeat [llength $areas] {}]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set area [lsearch -exact $areas [nearest_area $areas [lindex [centre $inst] 0]]]
-  set root [clock_root [[$inst findITerm CLK] getNet]]
-  switch -- $root {
-    clk { lset core $area end+1 $inst }
-    ring_clk { lset ring $area end+1 $inst }
-    default { utl::error FLW 991 "[$inst getName] is clocked from '$root', neither clk nor ring_clk" }
+# Each flop stitches in its region's area. A flop without a region goes to the
+# nearest area that its chains visit.
+proc visited_areas {chain areas} {
+  set indexes {}
+  for {set index 0} {$index < [llength $areas]} {incr index} {
+    if {[[ord::get_db_block] findInst "scan_head_${chain}_$index"] ne "NULL"} {
+      lappend indexes $index
+    }
   }
+  return $indexes
 }
 
-# The chain-i pin that each area's flops are placed in front of: the next
-# slice's scan_in, and for the east block the scan_out port buffer, which
-# buffer_ports inserted ahead of global placement.
-set sinks {}
-for {set chain 0} {$chain <= $core_chains} {incr chain} {
-  set row {}
-  foreach slice $slices {
-    lappend row [$slice findITerm "scan_in\[$chain\]"]
+set chains {}
+foreach {domain flops} [scan_flops_by_domain] {
+  set visits [visited_areas [lindex [scan_chains_of $domain] 0] $areas]
+  if {[llength $flops] && ![llength $visits]} {
+    utl::error FLW 965 "$domain has scan flops but its chains have no heads"
   }
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set buffer [lindex [[$port getNet] getITerms] 0]
-  if {[llength [[$port getNet] getITerms]] != 1 || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
-    utl::error FLW 992 "scan_out\[$chain\] has no port buffer"
+  set by_area [dict create]
+  foreach inst $flops {
+    set index [lsearch -index 2 $areas [$inst getGroup]]
+    if {[$inst getGroup] eq "NULL" || $index ni $visits} {
+      set x [lindex [centre $inst] 0]
+      set best {}
+      foreach candidate $visits {
+        lassign [lindex $areas $candidate] low high
+        set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      set index $best
+    }
+    dict lappend by_area $index $inst
   }
-  lappend row [[$buffer getInst] findITerm A]
-  lappend sinks $row
-}
 
-# As in the slice, the core flops of an area go in bands of equal count on
-# chains 0 to 6, chain 0 lowest, and its ring flops on chain 7, so that no
-# chain mixes clock domains.
-set chains [lrepeat [expr {$core_chains + 1}] [lrepeat [llength $areas] {}]]
-for {set area 0} {$area < [llength $areas]} {incr area} {
-  set by_height [lsort -integer -index 0 [lmap inst [lindex $core $area] {list [lindex [centre $inst] 1] $inst}]]
-  for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * [llength $by_height] / $core_chains}]
-    set last [expr {($chain + 1) * [llength $by_height] / $core_chains - 1}]
-    set band [lmap item [lrange $by_height $first $last] {lindex $item 1}]
-    lset chains $chain $area [serpentine $band]
+  # As in the slice, the core flops of an area go in bands of equal count on
+  # chains 0 to 6, chain 0 lowest, and the ring flops on chain 7, so that no
+  # chain mixes clock domains.
+  set domain_chains [scan_chains_of $domain]
+  dict for {index members} $by_area {
+    set by_height [lsort -integer -index 0 [lmap inst $members {list [lindex [centre $inst] 1] $inst}]]
+    set bands [llength $domain_chains]
+    for {set band 0} {$band < $bands} {incr band} {
+      set first [expr {$band * [llength $by_height] / $bands}]
+      set last [expr {($band + 1) * [llength $by_height] / $bands - 1}]
+      set chosen [lmap item [lrange $by_height $first $last] {lindex $item 1}]
+      dict set chains [lindex $domain_chains $band] $index [serpentine $chosen]
+    }
   }
-  lset chains $core_chains $area [serpentine [lindex $ring $area]]
 }
 
 # stitch
-# Each area's flops go between the net that reaches the area from the west
-# and the pin that leaves it to the east.
 set report [open $::env(REPORTS_DIR)/top_scan_chains.txt w]
 puts $report [format "%-6s %s %6s" chain [join [lmap name $area_names {format %11s $name}]] total]
-for {set chain 0} {$chain <= $core_chains} {incr chain} {
+foreach chain [lsort -integer [dict keys $chains]] {
   set counts {}
   set length 0
-  foreach flops [lindex $chains $chain] sink [lindex $sinks $chain] {
+  for {set index 0} {$index < [llength $areas]} {incr index} {
+    set flops [expr {[dict exists $chains $chain $index] ? [dict get $chains $chain $index] : {}}]
     lappend counts [llength $flops]
     if {![llength $flops]} continue
-    set previous [$sink getNet]
+    set head [$block findInst "scan_head_${chain}_$index"]
+    set previous [[$head findITerm Y] getNet]
+    set sinks [lsearch -all -inline -not -exact [$previous getITerms] [$head findITerm Y]]
+    if {[llength $sinks] != 1 || [llength [$previous getBTerms]]} {
+      utl::error FLW 966 "scan head [$head getName] does not drive exactly one pin"
+    }
+    set sink [lindex $sinks 0]
     $sink disconnect
-    set last [centre [lindex $flops 0]]
+    set last [centre $head]
     foreach inst $flops {
       set scan_input [$inst findITerm SI]
       $scan_input disconnect
@@ -161,7 +141,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   }
   set total [tcl::mathop::+ {*}$counts]
   puts $report [format "%-6d %s %6d" $chain [join [lmap count $counts {format %11d $count}]] $total]
-  utl::info FLW 993 [format "top scan chain %d: %d flops, %.0f um between flops" \
+  utl::info FLW 967 [format "top scan chain %d: %d flops, %.0f um between flops" \
     $chain $total [ord::dbu_to_microns $length]]
 }
 close $report
