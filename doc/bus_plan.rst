@@ -188,12 +188,18 @@ Slice  Planned   Bus nets    Clock and    Tracks used  of 945       Overlaps
 =====  ========  ==========  ===========  ===========  ===========  =======
 
 Every position stays within the plan's 85% (803 tracks), and the fullest is
-slice 0 with 793. Each position carries 6 to 8 bus nets fewer than the plan
-counts, and we have not traced which. The flow's own assignment on
-``top_r10`` reported 817, 826, 779, 732, 682, 632, 585 and 529 signals over
-slices 0 to 7 (counted over the top's 950 tracks, message FLW-0990), up to
-71 more than the routed top carries. That count was taken before global
-placement and has not been reconciled with the routed one either.
+slice 0 with 793. The bus nets fall 6 to 8 short of the plan at every
+position because the router took that many crossings through the top's own
+0.384 um strip between the die's south edge and the slices, six of them on
+M2 and up to two on M6 (for example ``west_wire_1706`` on M2 from x = 48.2 to
+142.5 um under slice 0). With them every planned crossing is accounted for,
+803 over slice 0. That strip belongs to the top, so the wires are legal, but
+a slice-long M2 run is slow and was not planned. The flow's own assignment
+on ``top_r10`` reported 817, 826, 779, 732, 682, 632, 585 and 529 signals
+over slices 0 to 7 (counted over the top's 950 tracks, message FLW-0990),
+3 to 63 more than the routed top carries across each slice with its clock
+and reset nets. That count was taken before global placement, and we have
+not traced the difference.
 
 The last column counts tracks on which two nets overlap over the slice. These
 are shorts, and they are among the 72 M6 shorts that the routing group of

@@ -9,36 +9,75 @@ stack. Port names, formats and register maps are given in the interface
 specification.
 
 
-Views
------
+Hand-off views
+--------------
 
-The Makefile builds the views from a clean checkout.
+``make views`` collects the views of both levels from the routed results
+into ``build/views/ege_slice`` and ``build/views/ege_top``, and ``make
+views-check`` reads every one of them back. Both run in ``make signoff`` after
+the top's final stage. The top's views are taken from
+``build/flow/ege_top/results`` unless ``VIEWS_TOP_RESULTS`` names another run.
 
-==========  ========================================  ==========================
-View        ``ege_slice``                             ``ege_top``
-==========  ========================================  ==========================
-GDS         ``make slice-final``                      ``make top-final``, with
-                                                      the slices merged
-LEF         ``make slice-views``                      not built yet
-Liberty     ``make slice-views``, at SS (0.63 V,      not built yet
-            100 C), TT (0.70 V, 25 C) and FF
-            (0.77 V, 0 C)
-netlist     ``make slice-views``                      ``make top-final``
-SPEF        ``make slice-views``                      ``make top-final``
-SDC         ``constraints/ege_slice.sdc``             ``constraints/ege_top.sdc``
-==========  ========================================  ==========================
+=========  ====================================  ==========================================
+View       File (``LEVEL`` is either level)      Made from, and what it rests on
+=========  ====================================  ==========================================
+GDS        ``LEVEL.gds``                         the flow's final GDS; the top's has the
+                                                 slice's GDS merged in
+LEF        ``LEVEL.lef``                         pins as placed and obstructions (below)
+Liberty    ``LEVEL_slow.lib``,                   the routed level with its extraction, SS
+           ``LEVEL_typical.lib``,                (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+           ``LEVEL_fast.lib``                    (0.77 V, 0 C); the top's rests on the
+                                                 slice's Liberty; estimates at SS and FF
+netlist    ``LEVEL.v``                           the final netlist; in the top each slice is
+                                                 an instance of ``ege_slice``
+SPEF       ``LEVEL_slow.spef``,                  one extraction with the kit's rules, the
+           ``LEVEL_typical.spef``,               same file under three names
+           ``LEVEL_fast.spef``
+SDC        ``LEVEL_func.sdc``,                   the level's SDC as read in that mode on the
+           ``LEVEL_shift.sdc``                   routed layout
+=========  ====================================  ==========================================
 
-One SDC file serves both modes, and the variable ``SIGNOFF_MODE`` (``func`` or
-``shift``) selects the mode. Each Liberty view is written in a session with
-one corner and from the SDC without a driving cell, so its arcs do not include
-a driver at the clock port. The SRAM models exist at the typical corner only,
-so every arc that passes through an SRAM is an estimate at SS and FF.
+The SRAM models exist at the typical corner only, so every arc that passes
+through an SRAM is an estimate at SS and FF. This holds for the slice's
+Liberty and, through it, for the top's. The SDC derates the SRAM arcs by 10%
+either way to cover that. ASAP7 has one set of extraction rules, so the three
+SPEF files are hard links of one extraction and carry no RC corner of their
+own.
+
+Each Liberty view is written in a session with one corner, from the SDC
+without a driving cell and with ``scan_en`` free, so that its arcs do not
+include a driver at the clock port and the scan paths keep their arcs. The SDC
+files are written by OpenSTA with the mode fixed (``SIGNOFF_MODE`` is ``func``
+or ``shift`` in ``constraints/``). Times are in ps and capacitances in fF.
+Port delays count from a reference register near the mean clock arrival at
+all three corners, so the files hold only for the routed netlist beside them.
+The reason for each exception is given in the SDC under ``constraints/``.
 
 The slice's LEF covers M1 to M5 whole. On M6 it covers only the slice's own
 two tracks of every triplet, each with a minimum-width obstruction, so the
 reserved tracks stay open to the top. A global router that closes every M6
 track under an obstruction needs the twin ``ege_slice_grt``, written with the
 LEF and without M6 obstructions, as the top's own flow uses it.
+
+The top's LEF describes the whole strip as one block, with the slices inside
+it. Its signal pins are on M4 and M6 on the west and east edges, where they
+are placed. Obstructions cover the whole die on M1 to M8: the top routes on
+M1 to M7 over all of its area, and M8 holds its grid's straps, which are not
+pins. ``VDD`` and ``VSS`` are pins on M9 only, as the M9 straps that the bumps
+land on. The chip may route over the strip on M9 between the supply straps and
+above.
+
+``make views-check`` fails on a missing or empty view. Each LEF is read with
+the kit's technology LEF and each Liberty on its own, and the pins of all four
+must agree. Each netlist is linked with the cell, macro and Liberty views of
+every corner, each corner's SPEF is read onto it, and each mode's SDC is read
+onto it at SS. No error and no warning may appear, apart from STA-1111, which
+the platform's added FF library of the SIMPLE RVT cells gives in every
+multi-corner session. No driver may be left without parasitics. The GDS is
+read in KLayout, and in the top each of the eight slices must hold exactly the
+cells and the shapes of the slice's own GDS. ``make views-check-test`` shows
+the check failing on a slice set with a Liberty cut off inside its cell, a
+SPEF that names a net the netlist lacks, and no shift SDC.
 
 
 Pins
@@ -49,10 +88,10 @@ All pins are on the west and east edges, none on the north or south edge.
 =====  =====  ==============================================================
 Edge   Pins   Interfaces
 =====  =====  ==============================================================
-west   1,776  ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``idx_*``,
+west   1,784  ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``idx_*``,
               the eight ``axi_*`` read ports, ``ring_in_*``, ``scan_en``,
-              ``scan_in``
-east   1,225  the eight ``tile_*`` links, ``ring_out_*``, ``scan_out``
+              ``scan_in``, ``scan_out``
+east   1,217  the eight ``tile_*`` links, ``ring_out_*``
 =====  =====  ==============================================================
 
 Slice i drives AXI port i and tile link i, bits [i*W +: W] of each vector,
@@ -276,9 +315,9 @@ Where the chip does not use scan, ``scan_en`` and ``scan_in`` are tied low and
 Scan
 ----
 
-Eight chains run from ``scan_in[7:0]`` on the west edge through the top's west
-block, the slices in order, the channel stations and the east block to
-``scan_out[7:0]`` on the east edge. Chains 0 to 6 are clocked by ``clk`` and
+Eight chains run from ``scan_in[7:0]`` on the west edge through the slices in
+order, then back west through the top's east block, channel stations and west
+block to ``scan_out[7:0]``, also on the west edge, beside the read ports. Chains 0 to 6 are clocked by ``clk`` and
 chain 7 by ``ring_clk``, and no chain mixes the two. For shifting, ``scan_en``
 is held high, both clocks run at 10 ns and both resets are held high. Every
 clock gate is open while ``scan_en`` is high. Capture uses ``func`` mode with
@@ -305,7 +344,9 @@ estimates or were not checked:
   M6 wires and the slice's M6 tracks is missing everywhere.
 * The chip's own bump map is not known. The top's drop holds only for sources
   at least as dense as the 50 um grid above.
-* The routed top carries 6 to 8 bus nets fewer over each slice than the bus
-  plan counts, and the flow's track assignment counted up to 71 more. Neither
-  difference has been traced.
+* The flow's track assignment counted 3 to 63 more crossing signals per slice
+  than the routed top carries, and the difference has not been traced.
+* Six to eight crossings per slice run under the slices in the top's 0.384 um
+  strip along the south edge, mostly on M2. They were not planned and no
+  check looks for them.
 * Cell counts are estimates.
