@@ -206,7 +206,8 @@ are shorts, and they are among the 72 M6 shorts that the routing group of
 ``top_r10``'s sign-off lists (for example ``channel_0_1_wire_622`` and
 ``channel_0_1_wire_627`` on the track at y = 162.640 um over slice 0). Six
 nets also leave the reserved tracks over a slice, which the top may not do:
-``channel_0_1_wire_972`` over slice 0 (a slice track at y = 16.656 um and M5),
+``channel_0_1_wire_972`` over slice 0 (on M5 and on the slice's own M6 track
+at y = 16.656 um),
 ``channel_1_2_wire_1151`` over slice 1, ``channel_1_2_wire_3621`` over
 slice 2, and ``channel_6_7_wire_4345``, ``_5061`` and ``_5065`` on M3 to M5
 near slice 7's east edge. Sign-off reports each of them as a short with the
@@ -282,10 +283,11 @@ reserved tracks that the buses leave free, at least 142 over every slice.
 The ``clk`` spine does not run from the west pin to the east end. Such a
 spine loses a buffer hop's delay at every channel, so two neighbouring slices
 would be clocked a hop apart. Instead the pin feeds the middle of the strip,
-channel 3|4, and two chains run from there to the two ends. Every slice pin and every group of the top's registers then gets a pad
-of extra buffers in its own area, enough to put it four hops from channel
-3|4. The specification gives the structure and its delays in section
-"Clocks".
+channel 3|4, and two chains run from there to the two ends. Every slice pin
+and every group of the top's registers then gets a pad of extra buffers in
+its own area, enough to put it four hops from channel 3|4. The specification
+gives the structure and its delays in section "Clocks", and the integration
+notes give the insertion delays measured on the routed top.
 
 
 Slice port budgets

@@ -106,8 +106,8 @@ Clocks and resets
 asynchronous to ``clk``. In ``shift`` mode both run at 10 ns. The top's clock
 tree feeds channel 3|4 first and gives every slice pin and every group of the
 top's registers the same number of buffer hops from there, as the
-specification's section Clocks describes. The top has no Liberty view yet, so
-the chip's tree must balance against the insertion delays below.
+specification's section Clocks describes. The chip's tree must balance
+against the insertion delays below.
 
 The figures are nominal arrivals in ps, the mean of the early and late
 arrival under the 5% derate. They were read with OpenSTA on each level's
@@ -330,9 +330,8 @@ Estimates and open checks
 
 The block is not signed off. The top of record, ``top_r10``, has -111.2 ps of
 setup at SS, -19.7 ps of hold at FF and 161 detailed-route violations (71 LVS
-shorts), and its LEF and Liberty views are not built. Every figure in these
-notes comes from that top and from ``slice_r5``, and the following rest on
-estimates or were not checked:
+shorts). Every figure in these notes comes from that top and from
+``slice_r5``, and the following rest on estimates or were not checked:
 
 * The SRAM timing views exist at the typical corner only. Every arc through an
   SRAM is an estimate at SS and FF and carries a 10% derate.
