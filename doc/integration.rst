@@ -335,9 +335,11 @@ shorts). Every figure in these notes comes from that top and from
 
 * The SRAM timing views exist at the typical corner only. Every arc through an
   SRAM is an estimate at SS and FF and carries a 10% derate.
-* The SRAM power is the specification's estimate (4 mW per 256x64, 3 mW per
-  128x64), and the drops are static only. Dynamic drop and electromigration
-  were not analysed.
+* Each SRAM draws its model's power at the workload's activity plus the
+  specification's estimate (4 mW per 256x64, 3 mW per 128x64) in both drops.
+  In ``slice_r5``'s sign-off that is 7.2 mW for a 256x64 and 9.2 mW for a
+  128x64, 32.8 mW of the slice's 51.5 mW. Both parts are estimates. The drops are static only, and dynamic
+  drop and electromigration were not analysed.
 * The clock arrivals and all timing use each level's own extraction. The
   merged layout has not been extracted flat, so the coupling between the top's
   M6 wires and the slice's M6 tracks is missing everywhere.
