@@ -339,7 +339,8 @@ synchronizers within one cycle of their own clock, with the clock latency
 ignored, and removal and hold are not timed.
 
 The table gives every port group with its budgets as set in
-``constraints/ege_slice.sdc``, and the worst slack that run ``slice_r5`` met
+``constraints/ege_slice.sdc`` and in the slice's sign-off configuration
+(``signoff/ege_slice.toml``), and the worst slack that run ``slice_r5`` met
 against them at sign-off (commit ``bda52c6``): setup at SS, the worse of the
 two modes, and hold at FF, where the two modes agree. All figures are in ps.
 An output group's slack is that of its worst port. An input group's is the
@@ -452,13 +453,13 @@ input whose paths are all beaten by a path from inside does not show.
      - \-
      - \-
 
-``scan_en`` is held constant by case analysis in both modes, so sign-off
-times no path from it. Five AR outputs are constant in the slice
+``scan_en`` is held constant by case analysis in both modes, so sign-off times
+no path from it. Five AR outputs are constant in the slice
 (``axi_araddr[3:0]``, because rows are read in 16-byte beats, and
-``axi_arid[4]``) and have no timed path. The lanes have the smallest setup
-slack of the slice, 4.6 ps at ``thru_w_out[54]``. These figures come from the
-sign-off's own timing records of ``slice_r5`` and were read at commit
-``9f9bbb4``.
+``axi_arid[4]``) and have no timed path, and ``axi_rresp[0]`` is not read. The
+lanes have the smallest setup slack of the slice, 4.6 ps at
+``thru_w_out[54]``. These figures come from the sign-off's own timing records
+of ``slice_r5`` and were read at commit ``9f9bbb4``.
 
 
 Latency per slice
