@@ -313,6 +313,25 @@ beat a cycle. It does not look at the credits. After a core reset it is high
 from the third rising ``clk`` edge, and up to two beats are then taken and wait
 in the port until the first credits come back.
 
+The head of the stream is the oldest queue entry, or the port register when
+the queue is empty. Its two table fields also have a register of their own
+(``head_table_q``), loaded with the fields of the next cycle's head. Without a
+take the head stays, or becomes ``idx_data`` if there was none. With a take it
+becomes the second queue entry, the beat in the port register when one entry
+was queued and a beat arrived, or else ``idx_data``. ``head_take`` comes late
+from the credit check and ``idx_data`` late from the port, so both enter only
+at the last gate in front of the register. The
+register holds the same value as the head's fields in every cycle and is
+cleared with them in reset, so nothing changes at the ports, and the
+resolution pipeline keeps its length.
+
+The register takes the head select off the table read, which runs the table
+fields into more than 1,800 mux selects. That path had no margin in run
+``top_r10`` (-24.8 ps at the slow corner after the routed ECO), with about 210
+ps of its 840 ps in the head select and the buffers in front of it. In the
+flow's synthesis, timed at the slow corner with ideal clocks and no wires, the
+path's logic falls from 505 ps to 350 ps.
+
 Steering and credits
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -331,7 +350,7 @@ Tables and resolve
 
 Sixteen tables each hold a 40-bit directory base, a 40-bit row base, a 32-bit
 row count and an enable bit in the core domain (``u_tables``). Each table field
-has its own clock gate, open for a write to that field and during reset. An
+loads through its own write enable and is cleared by a core reset. An
 index reads its table in the cycle in which it is steered, so a ring write,
 which lands in one ``clk`` cycle, is seen by every index steered after that
 cycle. The next two stages form ``dir_addr`` = directory base + 4 x row (40
@@ -507,9 +526,13 @@ takes 5,630 um² of standard and tap cells after the scan swap, and 1,966 um²
 of SRAM.
 
 The top's estimate was 16,000 cells of shared logic. A flat Yosys and ABC
-synthesis of the top with the slices as black boxes gives about 25,800 cells,
-of which 9,432 are flops and 112 clock gates, and about 15,800 belong to the
-stations. One repeater per top M6 wire in every channel that it crosses,
+synthesis of the top with the slices as black boxes gave about 25,800 cells,
+of which 9,432 were flops and 112 clock gates, and about 15,800 belonged to the
+stations. The clock gates have since given way to load enables. The flow's
+synthesis of the top (buffers aside) went from 33,989 cells with the gates to
+37,563 with the enables. Most of the rise is in the table registers (3,840 to
+10,067 cells with buffers), where each bit now has two gates in front of its
+flop. One repeater per top M6 wire in every channel that it crosses,
 outside its own station channel, adds about 4,400 cells with the lane
 assignment of the bus plan. That makes about 30,200 against the ceiling of
 32,000 and leaves about 1,800 for the clock tree, hold buffers, port buffers
@@ -671,8 +694,8 @@ slice 0's pin hangs on the chain's last buffer in the west block, with no
 pad, and slice 4's on a pad of four buffers in channel 3|4.
 
 The top's own ``clk`` sinks of an area hang on a tap buffer (BUFx12) behind a
-pad of their own. The stock clock tree builder is given only the taps, the
-output of every clock gate and ``ring_clk`` (``clock_tree_synthesis
+pad of their own. The stock clock tree builder is given only the taps and
+``ring_clk`` (``clock_tree_synthesis
 -clk_nets``), so it grows local trees under them and leaves the spine alone.
 The slices' own trees are 190 to 253 ps long at the slow corner (the shortest
 and longest clock tree path of the routed slice's view), which would leave
@@ -688,16 +711,27 @@ channel 4|5     5
 east block      4
 ==============  =============
 
-A clock gate hangs on its area's tap like a register, then adds its own delay
-and drives a tree of its own, up to four levels deep for the 292 registers of
-a tile station. The gated registers therefore come 30 to 118 ps after the
-ungated ones of their area (run ``top_r9b``), and the east block's port
-registers spread 135 ps, more than the 88.8 ps window of the port budgets.
-Moving the gates ahead on branches of their own brings the banks level, but
+The top has no clock gates. The data registers of the AR and tile stages and
+the table registers load through an enable, a mux in front of each flop that
+holds its value, so every register of the top hangs on its area's tap and
+comes out of one local tree. A station's load enable drives up to 146 mux
+selects (a tile stage), which synthesis and repair buffer like any other
+net. The slices keep their own clock gates.
+
+The top used to gate these registers as well (24 stations with two gates
+each, and one gate per table field, 112 in all). A gate hung on its area's tap
+like a register, then added its own delay and drove a tree of its own, up to
+four levels deep for the 292 registers of a tile station. The gated registers
+came 30 to 118 ps after the ungated ones of their area (run ``top_r9b``).
+In run ``top_r10`` the top's port registers spread 79.0 ps around their mean
+arrival, where 44.4 ps is allowed, and the top's registers beside each slice
+boundary arrived at 755 to 995 ps against 712 to 842 ps inside the slices.
+Moving the gates ahead on branches of their own brought the banks level, but
 a gate clocked ahead of the registers that drive its enable takes that lead
-off the enable path, and run ``top_r10`` lost 180 ps there. Shallower gated
-trees (more gates, each over fewer registers) are the way out, and are not
-built. Slice 4's pin, four pad hops from the spine, also comes 70 ps after
+off the enable path, and run ``top_r10`` lost 180 ps there. We therefore
+removed the gates at the top rather than tune their trees.
+
+Slice 4's pin, four pad hops from the spine, also comes 70 ps after
 the other slices' pins, because a pad hop of 100 um up or down the channel
 costs about 74 ps at the slow corner and a spine hop about 54.
 

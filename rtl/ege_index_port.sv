@@ -107,7 +107,40 @@ module ege_index_port (
   assign head = queued ? entry_q[read_ptr_q] : port_entry_q;
   assign head_valid = queued | arrived;
   assign head_lane_valid = {head[73], head[36]};
-  assign head_table = {head[72:69], head[35:32]};
   assign head_row = {head[68:37], head[31:0]};
+
+  // The head's table fields come from a register of their own, loaded with the
+  // next head's fields, so that the table read in the resolve stage starts at a
+  // flop and not behind the head select. head_take comes late from the credit
+  // check, and idx_data late from the port, so both enter at the last gate.
+  logic [7:0] lanes_table;
+  logic [7:0] port_table;
+  logic [7:0] other_table;
+  logic [7:0] take_table;
+  logic [7:0] kept_table;
+  logic       take_from_lanes;
+  logic       next_from_lanes;
+  logic [7:0] head_table_q;
+
+  assign lanes_table = {lanes[72:69], lanes[35:32]};
+  assign port_table = {port_entry_q[72:69], port_entry_q[35:32]};
+  assign other_table = {entry_q[~read_ptr_q][72:69], entry_q[~read_ptr_q][35:32]};
+
+  // With a take the second queue entry is next, or the beat that arrives behind
+  // a single one. Without a take the head stays. idx_data is next otherwise.
+  assign take_table = count_q[1] ? other_table : port_table;
+  assign take_from_lanes = ~count_q[1] & ~(count_q[0] & arrived);
+  assign kept_table = head_take ? take_table : head_table_q;
+  assign next_from_lanes = head_take ? take_from_lanes : ~head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_table_q <= '0;
+    end else begin
+      head_table_q <= next_from_lanes ? lanes_table : kept_table;
+    end
+  end
+
+  assign head_table = head_table_q;
 
 endmodule

@@ -4,7 +4,6 @@ module ege_skid_stage #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -44,41 +43,29 @@ module ege_skid_stage #(
     end
   end
 
-  // data registers, clocked only when they load
-  logic             main_clk;
-  logic             spare_clk;
+  // data registers
+  // The selects below each carry the reset and the hold, so that a data bit
+  // maps to one and-or cell in front of its flop. Written as a plain enable,
+  // a tile stage came out about 80% larger.
   logic [WIDTH-1:0] spare_q;
+  logic             main_from_in;
+  logic             main_from_spare;
+  logic             main_hold;
+  logic             spare_from_in;
+  logic             spare_hold;
 
-  ege_clock_gate u_main_gate (
-    .clk(clk),
-    .enable(main_load),
-    .scan_en(scan_en),
-    .rst_n(rst_n),
-    .gclk(main_clk)
-  );
+  assign main_from_in = rst_n & main_load & ~spare_valid_q;
+  assign main_from_spare = rst_n & main_load & spare_valid_q;
+  assign main_hold = rst_n & ~main_load;
+  assign spare_from_in = rst_n & spare_load;
+  assign spare_hold = rst_n & ~spare_load;
 
-  ege_clock_gate u_spare_gate (
-    .clk(clk),
-    .enable(spare_load),
-    .scan_en(scan_en),
-    .rst_n(rst_n),
-    .gclk(spare_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    if (!rst_n) begin
-      out_data <= '0;
-    end else begin
-      out_data <= spare_valid_q ? spare_q : in_data;
-    end
-  end
-
-  always_ff @(posedge spare_clk) begin
-    if (!rst_n) begin
-      spare_q <= '0;
-    end else begin
-      spare_q <= in_data;
-    end
+  always_ff @(posedge clk) begin
+    out_data <= ({WIDTH{main_from_in}} & in_data)
+              | ({WIDTH{main_from_spare}} & spare_q)
+              | ({WIDTH{main_hold}} & out_data);
+    spare_q <= ({WIDTH{spare_from_in}} & in_data)
+             | ({WIDTH{spare_hold}} & spare_q);
   end
 
 endmodule

@@ -184,7 +184,6 @@ module ege_top
   ege_table_regs u_tables (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .wr_valid(table_wr_valid),
     .wr_addr(table_wr_addr),
     .wr_data(table_wr_data),
@@ -439,7 +438,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_west_0 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_port[0][AR_VALID]),
     .in_ready(r_at_port[0][R_ARREADY]),
     .in_data(ar_at_port[0][AR_PAYLOAD_W-1:0]),
@@ -462,7 +460,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_west_1 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_port[1][AR_VALID]),
     .in_ready(r_at_port[1][R_ARREADY]),
     .in_data(ar_at_port[1][AR_PAYLOAD_W-1:0]),
@@ -485,7 +482,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_west_2 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_port[2][AR_VALID]),
     .in_ready(r_at_port[2][R_ARREADY]),
     .in_data(ar_at_port[2][AR_PAYLOAD_W-1:0]),
@@ -508,7 +504,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_west_3 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_port[3][AR_VALID]),
     .in_ready(r_at_port[3][R_ARREADY]),
     .in_data(ar_at_port[3][AR_PAYLOAD_W-1:0]),
@@ -531,7 +526,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_west_4 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_port[4][AR_VALID]),
     .in_ready(r_at_port[4][R_ARREADY]),
     .in_data(ar_at_port[4][AR_PAYLOAD_W-1:0]),
@@ -554,7 +548,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_west_5 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_port[5][AR_VALID]),
     .in_ready(r_at_port[5][R_ARREADY]),
     .in_data(ar_at_port[5][AR_PAYLOAD_W-1:0]),
@@ -577,7 +570,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_west_6 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_port[6][AR_VALID]),
     .in_ready(r_at_port[6][R_ARREADY]),
     .in_data(ar_at_port[6][AR_PAYLOAD_W-1:0]),
@@ -600,7 +592,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_west_7 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_port[7][AR_VALID]),
     .in_ready(r_at_port[7][R_ARREADY]),
     .in_data(ar_at_port[7][AR_PAYLOAD_W-1:0]),
@@ -624,7 +615,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_mid_4 (
     .clk(clk),
     .rst_n(ch34_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_mid_e[4][AR_VALID]),
     .in_ready(r_at_mid_e[4][R_ARREADY]),
     .in_data(ar_at_mid_e[4][AR_PAYLOAD_W-1:0]),
@@ -647,7 +637,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_mid_5 (
     .clk(clk),
     .rst_n(ch34_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_mid_e[5][AR_VALID]),
     .in_ready(r_at_mid_e[5][R_ARREADY]),
     .in_data(ar_at_mid_e[5][AR_PAYLOAD_W-1:0]),
@@ -670,7 +659,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_mid_6 (
     .clk(clk),
     .rst_n(ch34_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_mid_e[6][AR_VALID]),
     .in_ready(r_at_mid_e[6][R_ARREADY]),
     .in_data(ar_at_mid_e[6][AR_PAYLOAD_W-1:0]),
@@ -693,7 +681,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(AR_PAYLOAD_W)) u_ar_mid_7 (
     .clk(clk),
     .rst_n(ch34_rst_n),
-    .scan_en(scan_en),
     .in_valid(ar_at_mid_e[7][AR_VALID]),
     .in_ready(r_at_mid_e[7][R_ARREADY]),
     .in_data(ar_at_mid_e[7][AR_PAYLOAD_W-1:0]),
@@ -706,7 +693,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_mid_0 (
     .clk(clk),
     .rst_n(ch45_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_mid_w[0][TILE_VALID]),
     .in_ready(tready_at_mid_w[0]),
     .in_data(tile_at_mid_w[0][TILE_PAYLOAD_W-1:0]),
@@ -718,7 +704,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_mid_1 (
     .clk(clk),
     .rst_n(ch45_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_mid_w[1][TILE_VALID]),
     .in_ready(tready_at_mid_w[1]),
     .in_data(tile_at_mid_w[1][TILE_PAYLOAD_W-1:0]),
@@ -730,7 +715,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_mid_2 (
     .clk(clk),
     .rst_n(ch45_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_mid_w[2][TILE_VALID]),
     .in_ready(tready_at_mid_w[2]),
     .in_data(tile_at_mid_w[2][TILE_PAYLOAD_W-1:0]),
@@ -742,7 +726,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_mid_3 (
     .clk(clk),
     .rst_n(ch45_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_mid_w[3][TILE_VALID]),
     .in_ready(tready_at_mid_w[3]),
     .in_data(tile_at_mid_w[3][TILE_PAYLOAD_W-1:0]),
@@ -755,7 +738,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_east_0 (
     .clk(clk),
     .rst_n(east_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_port[0][TILE_VALID]),
     .in_ready(tready_at_port[0]),
     .in_data(tile_at_port[0][TILE_PAYLOAD_W-1:0]),
@@ -767,7 +749,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_east_1 (
     .clk(clk),
     .rst_n(east_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_port[1][TILE_VALID]),
     .in_ready(tready_at_port[1]),
     .in_data(tile_at_port[1][TILE_PAYLOAD_W-1:0]),
@@ -779,7 +760,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_east_2 (
     .clk(clk),
     .rst_n(east_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_port[2][TILE_VALID]),
     .in_ready(tready_at_port[2]),
     .in_data(tile_at_port[2][TILE_PAYLOAD_W-1:0]),
@@ -791,7 +771,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_east_3 (
     .clk(clk),
     .rst_n(east_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_port[3][TILE_VALID]),
     .in_ready(tready_at_port[3]),
     .in_data(tile_at_port[3][TILE_PAYLOAD_W-1:0]),
@@ -803,7 +782,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_east_4 (
     .clk(clk),
     .rst_n(east_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_port[4][TILE_VALID]),
     .in_ready(tready_at_port[4]),
     .in_data(tile_at_port[4][TILE_PAYLOAD_W-1:0]),
@@ -815,7 +793,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_east_5 (
     .clk(clk),
     .rst_n(east_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_port[5][TILE_VALID]),
     .in_ready(tready_at_port[5]),
     .in_data(tile_at_port[5][TILE_PAYLOAD_W-1:0]),
@@ -827,7 +804,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_east_6 (
     .clk(clk),
     .rst_n(east_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_port[6][TILE_VALID]),
     .in_ready(tready_at_port[6]),
     .in_data(tile_at_port[6][TILE_PAYLOAD_W-1:0]),
@@ -839,7 +815,6 @@ module ege_top
   ege_skid_stage #(.WIDTH(TILE_PAYLOAD_W)) u_tile_east_7 (
     .clk(clk),
     .rst_n(east_rst_n),
-    .scan_en(scan_en),
     .in_valid(tile_at_port[7][TILE_VALID]),
     .in_ready(tready_at_port[7]),
     .in_data(tile_at_port[7][TILE_PAYLOAD_W-1:0]),
