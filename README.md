@@ -19,8 +19,16 @@ and the lanes across the middle on M6; and the routed top of run `top_r10`
 (881.712 x 182.25 um), whose crossings run over the slices on M6 between the
 repeaters in the channels.
 
-**Status: not signed off.** The RTL is frozen at commit `450c89d`; nothing
-under `rtl/` has changed since. The slice is signed off: its whole sign-off
+**Status: not signed off.** The RTL was frozen at commit `450c89d`. One
+change at the top level has been made since, in commit `1d1672e`. The top's
+stations and table registers load through enables instead of clock gates,
+because the gated registers came up to 118 ps late in the clock tree and
+spread the top's port registers 79.0 ps (44.4 ps allowed). The head's table
+fields also got a register of their own, because the table read into the
+resolve stage missed setup by 24.8 ps at SS. No port's cycle timing changed,
+and the slice's RTL is as frozen. The top's runs below, `top_r10` and its ECO
+among them, were built from the frozen RTL, before this change. The slice is
+signed off: its whole sign-off
 run on `slice_r5` ends in SIGNOFF PASS (27 groups), with +4.6 ps of setup,
 +3.7 ps of hold, 0.82% of drop and 31.9 ps of clock slew at typical. Both
 levels have GDS from the flow at one commit: the top of record, `top_r10`, is
