@@ -273,6 +273,8 @@ utl::info FLW 983 "$::repeaters channel repeaters inserted, $skipped nets with u
 # moves a wire off its track.
 source [file join [file dirname [info script]] top_tracks.tcl]
 assign_crossing_tracks
+source [file join [file dirname [info script]] top_port_cells.tcl]
+port_cells_place
 foreach inst [$block getInsts] {
   if {[is_repeater $inst]} {
     $inst setPlacementStatus FIRM
