@@ -77,6 +77,9 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_settle.tcl
+# Height of a crossing signal's reserved track: its port's (ports) or the mean
+# of all its ends (ends, run top_r10 and before)
+export TRACK_HEIGHT ?= ports
 
 # A station output that drives a slice pin one channel away ends up just over
 # the slew limit after legalization, so repair aims 20% below the limits.

@@ -206,6 +206,9 @@ proc assign_crossing_tracks {} {
       }
       if {$y ne ""} {
         lappend ends($root) $y
+        if {[string match *dbBTerm $terminal]} {
+          lappend port_ends($root) $y
+        }
       }
     }
     if {$low eq ""} continue
@@ -235,6 +238,10 @@ proc assign_crossing_tracks {} {
       if {[info exists ends($root)]} {
         lappend ends($target) {*}$ends($root)
         unset ends($root)
+      }
+      if {[info exists port_ends($root)]} {
+        lappend port_ends($target) {*}$port_ends($root)
+        unset port_ends($root)
       }
     }
   }
@@ -294,7 +301,14 @@ proc assign_crossing_tracks {} {
   set signals {}
   foreach root [array names crossed] {
     set slices [lsort -integer -unique $crossed($root)]
-    if {[info exists ends($root)]} {
+    # A signal with a port keeps the port's height across the strip, so that
+    # it turns in the channel beside its own slice. Taken as the mean of all
+    # its ends, the tracks of the AXI ports and tile links crowded the middle
+    # of the strip, and the west and east blocks carried every turn (global
+    # route overflow there at mid-height in run top_r10).
+    if {$::env(TRACK_HEIGHT) eq "ports" && [info exists port_ends($root)]} {
+      set heights $port_ends($root)
+    } elseif {[info exists ends($root)]} {
       set heights $ends($root)
     } else {
       set heights [list [expr {[[$block getDieArea] yMax] / 2}]]
