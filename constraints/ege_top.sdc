@@ -37,15 +37,20 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode: scan flops take SI and every clock gate is held open.
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {![info exists ::timing_view]} {
   # The flow's own runs leave scan_en free so that shift paths get hold
   # repair. It switches only around shift, which sign-off times at 10 ns, so
-  # its setup is not held to the 888 ps core cycle here.
+  # its setup is not held to the 888 ps core cycle here. The timing views
+  # keep its arcs for the chip.
   set_false_path -setup -from [get_ports scan_en]
 }
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written with timing_view set: write_timing_model
+# would count the clock port's driver into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set core_clock [at_mean_arrival clk]

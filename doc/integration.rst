@@ -18,31 +18,31 @@ views-check`` reads every one of them back. Both run in ``make signoff`` after
 the top's final stage. The top's views are taken from
 ``build/flow/ege_top/results`` unless ``VIEWS_TOP_RESULTS`` names another run.
 
-=========  ====================================  ==========================================
-View       File (``LEVEL`` is either level)      Made from, and what it rests on
-=========  ====================================  ==========================================
-GDS        ``LEVEL.gds``                         the flow's final GDS; the top's has the
-                                                 slice's GDS merged in
-LEF        ``LEVEL.lef``                         pins as placed and obstructions (below)
-Liberty    ``LEVEL_slow.lib``,                   the routed level with its extraction, SS
-           ``LEVEL_typical.lib``,                (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-           ``LEVEL_fast.lib``                    (0.77 V, 0 C); the top's rests on the
-                                                 slice's Liberty; estimates at SS and FF
-netlist    ``LEVEL.v``                           the final netlist; in the top each slice is
-                                                 an instance of ``ege_slice``
-SPEF       ``LEVEL_slow.spef``,                  one extraction with the kit's rules, the
-           ``LEVEL_typical.spef``,               same file under three names
+=========  ======================  ============================================
+View       File                    Made from
+=========  ======================  ============================================
+GDS        ``LEVEL.gds``           the flow's final GDS, which for the top
+                                   holds the slice's GDS as well
+LEF        ``LEVEL.lef``           pins as placed, obstructions as below
+Liberty    ``LEVEL_slow.lib``      the routed level with its extraction, at
+           ``LEVEL_typical.lib``   SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+           ``LEVEL_fast.lib``      FF (0.77 V, 0 C), the top with the slice's
+                                   Liberty (estimates at SS and FF)
+netlist    ``LEVEL.v``             the final netlist, with each slice of the
+                                   top as an instance of ``ege_slice``
+SPEF       ``LEVEL_slow.spef``     one extraction with the kit's rules, under
+           ``LEVEL_typical.spef``  three names
            ``LEVEL_fast.spef``
-SDC        ``LEVEL_func.sdc``,                   the level's SDC as read in that mode on the
-           ``LEVEL_shift.sdc``                   routed layout
-=========  ====================================  ==========================================
+SDC        ``LEVEL_func.sdc``      the level's SDC as read in that mode on the
+           ``LEVEL_shift.sdc``     routed layout
+=========  ======================  ============================================
 
 The SRAM models exist at the typical corner only, so every arc that passes
 through an SRAM is an estimate at SS and FF. This holds for the slice's
 Liberty and, through it, for the top's. The SDC derates the SRAM arcs by 10%
-either way to cover that. ASAP7 has one set of extraction rules, so the three
-SPEF files are hard links of one extraction and carry no RC corner of their
-own.
+either way to cover the difference. ASAP7 has one set of extraction rules, so
+the three SPEF files are hard links of one extraction and carry no RC corner
+of their own.
 
 Each Liberty view is written in a session with one corner, from the SDC
 without a driving cell and with ``scan_en`` free, so that its arcs do not
@@ -59,25 +59,26 @@ reserved tracks stay open to the top. A global router that closes every M6
 track under an obstruction needs the twin ``ege_slice_grt``, written with the
 LEF and without M6 obstructions, as the top's own flow uses it.
 
-The top's LEF describes the whole strip as one block, with the slices inside
-it. Its signal pins are on M4 and M6 on the west and east edges, where they
-are placed. Obstructions cover the whole die on M1 to M8: the top routes on
-M1 to M7 over all of its area, and M8 holds its grid's straps, which are not
-pins. ``VDD`` and ``VSS`` are pins on M9 only, as the M9 straps that the bumps
-land on. The chip may route over the strip on M9 between the supply straps and
-above.
+The top's LEF describes the whole strip as one block with the slices inside.
+Its signal pins are on M4 and M6 at the west and east edges, where they are
+placed. Obstructions cover the whole die on M1 to M8. The top routes on M1 to
+M7 over all of its area, and M8 holds its grid's straps, which are not pins.
+``VDD`` and ``VSS`` are pins on M9 only, as the M9 straps that the bumps land
+on, and M9 between those straps is left open.
 
 ``make views-check`` fails on a missing or empty view. Each LEF is read with
 the kit's technology LEF and each Liberty on its own, and the pins of all four
-must agree. Each netlist is linked with the cell, macro and Liberty views of
-every corner, each corner's SPEF is read onto it, and each mode's SDC is read
-onto it at SS. No error and no warning may appear, apart from STA-1111, which
-the platform's added FF library of the SIMPLE RVT cells gives in every
-multi-corner session. No driver may be left without parasitics. The GDS is
-read in KLayout, and in the top each of the eight slices must hold exactly the
-cells and the shapes of the slice's own GDS. ``make views-check-test`` shows
-the check failing on a slice set with a Liberty cut off inside its cell, a
-SPEF that names a net the netlist lacks, and no shift SDC.
+must agree. Each netlist is linked with the cell and macro views of every
+corner, each corner's SPEF is read onto it, and each mode's SDC is read onto
+it at SS. No error and no warning may appear, apart from two that the kit's
+files give in every multi-corner session (STA-1111 for the added FF library of
+the SIMPLE RVT cells, and STA-1140 when the typical SRAM library is read for a
+second corner). At no corner may a driver with a load be left without
+parasitics. The GDS is read in KLayout, and in the top each of the eight
+slices must hold the cells and shapes of the slice's own GDS. ``make
+views-check-test`` shows the check failing on a slice set with a Liberty cut
+off inside its cell, a SPEF that names a net the netlist lacks, and no shift
+SDC.
 
 
 Pins

@@ -106,8 +106,9 @@ protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, bench and coverage on both levels, the reference model's tests, the slice through global placement with the floorplan checks, early sign-off of both levels, mutants |
-| `make signoff` | both levels from the RTL to GDS, the slice's hand-off views, `signoff run` in full on both levels, and the project's own checks below (outside CI, some hours) |
+| `make signoff` | both levels from the RTL to GDS, the hand-off views of both levels and their read-back, `signoff run` in full on both levels, and the project's own checks below (outside CI, some hours) |
 | `make slice-final`, `make slice-views`, `make top-final` | the flow of each level under `build/flow/` |
+| `make views`, `make views-check` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) in `build/views/`, and their read-back in OpenROAD and KLayout |
 | `make top-eco` | the ECO on the routed top (repair, then the whole top routed again) in `build/flow/ege_top_eco/`, whose final views then replace the top's; not yet part of `make signoff` |
 | `make physical-checks` | starting utilization, SLVT share, channel widths, reserved M6 tracks and the summed IR drop |
 | `make scan-flush`, `make flat-timing` | a shift through every chain of the final netlists, and flat timing of the top with every slice |
