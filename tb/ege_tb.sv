@@ -159,6 +159,33 @@ module ege_tb;
     end
   end
 
+  // Edges since rst_n rose, numbered as the specification counts them (the first
+  // rising edge with rst_n high is 1), with the edge of each beat taken and of
+  // each slice's first tile beat since the last mark
+  int unsigned release_edges;
+  int unsigned taken_edges [$];
+  int unsigned first_tile_edges [SLICES];
+
+  function automatic void mark_edges();
+    taken_edges.delete();
+    for (int k = 0; k < SLICES; k++)
+      first_tile_edges[k] = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edges = 0;
+      mark_edges();
+    end else begin
+      release_edges++;
+      if (idx_valid && idx_ready)
+        taken_edges.push_back(release_edges);
+      for (int k = 0; k < SLICES; k++)
+        if (tile_valid[k] && first_tile_edges[k] == 0)
+          first_tile_edges[k] = release_edges;
+    end
+  end
+
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_reset_edges++;
@@ -369,24 +396,37 @@ module ege_tb;
     core_cycles(40);
   endtask
 
-  task automatic apply_resets(bit core, bit ring);
+  // Both resets at their minimum lengths. A positive ring_lag_ns asserts the ring
+  // reset that much after the core reset, and a negative one before it.
+  task automatic apply_resets(bit core, bit ring, real ring_lag_ns = 0.0);
     #($urandom_range(999) * period_ns / 1000.0);
-    if (core) begin
-      rst_n = 0;
-      clear_tables();
-    end
-    if (ring)
-      ring_rst_n = 0;
     fork
       if (core) begin
+        if (ring && ring_lag_ns < 0.0)
+          #(-ring_lag_ns);
+        rst_n = 0;
+        clear_tables();
         #(CORE_RESET_CYCLES * period_ns);
         rst_n = 1;
       end
       if (ring) begin
+        if (core && ring_lag_ns > 0.0)
+          #(ring_lag_ns);
+        ring_rst_n = 0;
         #(RING_RESET_CYCLES * RING_PERIOD_NS);
         ring_rst_n = 1;
       end
     join
+  endtask
+
+  // A core reset released mid-cycle, so that the edges after it count exactly
+  task automatic core_reset_mid_cycle();
+    @(posedge clk);
+    #($urandom_range(700, 300) * period_ns / 1000.0);
+    rst_n = 0;
+    clear_tables();
+    #(CORE_RESET_CYCLES * period_ns);
+    rst_n = 1;
   endtask
 
   // The ring gives no backpressure, so the host waits for the node's reset
@@ -400,6 +440,19 @@ module ege_tb;
       fail("first ring frame after the ring reset did not come back");
     else if (status[1:0] != 2'b00)
       fail($sformatf("ring node 0 status %h right after the ring reset", status));
+  endtask
+
+  // A ring reset released mid-cycle and a write to table 13's field 0 whose header
+  // the master node samples at the third ring_clk edge after it, the first at which
+  // the node takes words. The host drives a word one edge ahead of its sampling.
+  task automatic first_ring_write(logic [31:0] value);
+    @(posedge ring_clk);
+    #(1.0 + $urandom_range(200) / 100.0);
+    ring_rst_n = 0;
+    #(RING_RESET_CYCLES * RING_PERIOD_NS);
+    ring_rst_n = 1;
+    u_ring.idle_cycles(RING_FIRST_FRAME - 1);
+    void'(u_ring.write(0, table_register(13, 0), value, 2));
   endtask
 
   // The first index is offered in the first cycle after the core reset ends
@@ -428,6 +481,25 @@ module ege_tb;
     end
   endtask
 
+  // Ring writes that change nothing the traffic sees: table 12's fields 0 to 2 written
+  // with the values they hold, which a core reset then clears anyway, and
+  // invalidates of slices whose directories are never rewritten
+  function automatic void harmless_write(int hop);
+    if (hop == 0) begin
+      int field = $urandom_range(2);
+      void'(u_ring.write(0, table_register(12, field), table_field(shadow[12], field), RING_WRITE_SPACING));
+    end else begin
+      void'(u_ring.write(hop, 8'h00, 32'h1, RING_WRITE_SPACING));
+    end
+  endfunction
+
+  task automatic write_chatter();
+    while (ring_chatter) begin
+      harmless_write($urandom_range(RING_NODES - 1));
+      ring_cycles($urandom_range(12, 4));
+    end
+  endtask
+
   // A write to table 13's directory base is hit by the resets in ring cycle `offset`
   // of the write, counted from the cycle that drives its header. Traffic then shows
   // whether the old or the new base holds.
@@ -436,7 +508,15 @@ module ege_tb;
   logic [31:0] dir_two;
   table_t      crossing_table;
 
+  localparam int CROSSING_CORE_CYCLES = 44;
+
   task automatic crossing(int offset, bit core, bit ring, output int outcome);
+    crossing_at(offset * RING_PERIOD_NS + $urandom_range(400, 10) / 100.0, core, ring, outcome);
+  endtask
+
+  // As above, with the resets asserted delay_ns after the edge that drives the header,
+  // plus up to one core cycle
+  task automatic crossing_at(real delay_ns, bit core, bit ring, output int outcome);
     table_t old_table = shadow[13];
     table_t new_table;
     logic [31:0] rows [SLICES];
@@ -452,7 +532,7 @@ module ege_tb;
     #1;
     header_ns = $realtime + RING_PERIOD_NS - 1;
     void'(u_ring.write(0, table_register(13, 0), new_table.dir_base[31:0], 2));
-    #(header_ns - $realtime + offset * RING_PERIOD_NS + $urandom_range(400, 10) / 100.0);
+    #(header_ns - $realtime + delay_ns);
     apply_resets(core, ring);
 
     if (ring)
@@ -499,8 +579,8 @@ module ege_tb;
       shadow[13] = new_table;
     end else begin
       outcome = 2;
-      fail($sformatf("table 13 after a reset in ring cycle %0d of its write: %0d tiles fit the old base, %0d the new",
-                     offset, old_hits, new_hits));
+      fail($sformatf("table 13 after a reset %0.2f ns into its write: %0d tiles fit the old base, %0d the new",
+                     delay_ns, old_hits, new_hits));
     end
   endtask
 
@@ -1477,8 +1557,12 @@ module ege_tb;
   // ------------------------------------------------------------------
   // runs 9 to 11: resets
 
-  // traffic and ring frames from a random state, then the resets at a random moment
-  task automatic random_start(bit core, bit ring);
+  // Traffic and ring frames from a random state, then the resets at a random moment.
+  // The resets come while a table write and an invalidate of one of the first three
+  // slices are in their handshakes, both sent 5 to 9 ring cycles before.
+  int busy_resets;
+
+  task automatic random_start(bit core, bit ring, real ring_lag_ns = 0.0);
     set_memory($urandom_range(20, 1), $urandom_range(120, 20), $urandom_range(100, 30), 1'($urandom), 1'($urandom));
     for (int k = 0; k < SLICES; k++)
       tile_ready_pct[k] = $urandom_range(100, 20);
@@ -1487,12 +1571,116 @@ module ege_tb;
     ring_chatter = 1;
     fork
       chatter();
+      write_chatter();
     join_none
     core_cycles($urandom_range(600, 30));
     ring_chatter = 0;
-    apply_resets(core, ring);
+    while (u_ring.words.size() > 0)
+      @(posedge ring_clk);
+    ring_cycles(RING_WRITE_SPACING);
+    void'(u_ring.write($urandom_range(3, 1), 8'h00, 32'h1, 2));
+    harmless_write(0);
+    ring_cycles($urandom_range(9, 5));
+    if (u_scoreboard.pending() > 0)
+      busy_resets++;
+    apply_resets(core, ring, ring_lag_ns);
     u_index.gap_pct = 0;
     set_tile_ready(100);
+  endtask
+
+  // Initial credits. After a core reset the beats below wait in the index port until
+  // the credits they need are counted, slice k's first at edge 8 + k. A beat is then
+  // steered as if the port had taken it at the edge that counts the first credit of
+  // the highest slice it needs, or one edge after the beat ahead of it, and its tiles
+  // leave as long after that edge as they leave after a beat taken by an idle strip.
+  // The same beats sent again once the credits are back give that idle latency.
+  // Pattern 0 sends slice 0 alone, the pairs (1,2), (3,4) and (5,6), then slice 7
+  // alone, and pattern 1 the pairs (0,1) to (6,7). Between them every slice's credit
+  // is the last that some beat waits for, so a slice whose credits come a cycle early
+  // or late moves a tile.
+  function automatic int credit_beat(int pattern, int slice);
+    return pattern == 0 ? (slice + 1) / 2 : slice / 2;
+  endfunction
+
+  function automatic int credit_beat_last(int pattern, int beat);
+    if (pattern == 1)
+      return 2 * beat + 1;
+    return 2 * beat < SLICES ? 2 * beat : SLICES - 1;
+  endfunction
+
+  function automatic int credit_beats(int pattern);
+    return pattern == 0 ? SLICES / 2 + 1 : SLICES / 2;
+  endfunction
+
+  function automatic void push_credit_beats(int pattern);
+    for (int beat = 0; beat < credit_beats(pattern); beat++) begin
+      int last = credit_beat_last(pattern, beat);
+      if (pattern == 0 && (beat == 0 || last == SLICES - 1))
+        u_index.push_one(FILLER_TABLE, $urandom);
+      else
+        u_index.push_pair(FILLER_TABLE, $urandom, FILLER_TABLE, $urandom);
+    end
+  endfunction
+
+  task automatic wait_first_tiles(string what);
+    bit all_seen = 0;
+    for (int waited = 0; waited < 400 && !all_seen; waited++) begin
+      @(posedge clk);
+      all_seen = 1;
+      for (int k = 0; k < SLICES; k++)
+        if (first_tile_edges[k] == 0)
+          all_seen = 0;
+    end
+    if (!all_seen)
+      fail($sformatf("%s: not every slice sent a tile within 400 cycles", what));
+  endtask
+
+  task automatic credit_start(int pattern);
+    int unsigned reset_tiles [SLICES];
+    int unsigned reset_taken [$];
+    int unsigned steered [SLICES];
+    string text = "";
+
+    drain_tiles();
+    set_tile_ready(100);
+    core_reset_mid_cycle();
+    push_credit_beats(pattern);
+    wait_first_tiles("initial credits after the reset");
+    reset_tiles = first_tile_edges;
+    reset_taken = taken_edges;
+    drain_tiles();
+
+    // idle reference
+    u_index.pad_to_slice(0);
+    drain_tiles();
+    mark_edges();
+    push_credit_beats(pattern);
+    wait_first_tiles("initial credits, idle reference");
+    drain_tiles();
+    if (reset_taken.size() != credit_beats(pattern) || taken_edges.size() != credit_beats(pattern)) begin
+      fail($sformatf("credit pattern %0d: %0d and %0d beats taken, %0d sent", pattern, reset_taken.size(),
+                     taken_edges.size(), credit_beats(pattern)));
+      return;
+    end
+    if (reset_taken[0] != 4)
+      fail($sformatf("the first index beat after the reset was taken at edge %0d, expected 4 since idx_ready rises at the 3rd",
+                     reset_taken[0]));
+
+    for (int beat = 0; beat < credit_beats(pattern); beat++) begin
+      steered[beat] = 8 + credit_beat_last(pattern, beat);
+      if (beat > 0 && steered[beat - 1] + 1 > steered[beat])
+        steered[beat] = steered[beat - 1] + 1;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      int beat = credit_beat(pattern, k);
+      int idle_latency = int'(first_tile_edges[k]) - int'(taken_edges[beat]);
+      int counted = int'(reset_tiles[k]) - idle_latency;
+      text = {text, $sformatf(" %0d", counted)};
+      if (counted != int'(steered[beat]))
+        fail($sformatf("slice %0d: first tile after the reset at edge %0d, %0d cycles after the edge at which its beat counts as taken, so at edge %0d and not %0d",
+                       k, reset_tiles[k], idle_latency, counted, steered[beat]));
+    end
+    $display("initial credits, pattern %0d: beats steered as if taken at edges%s (slices 0 to 7)", pattern, text);
   endtask
 
   task automatic test_reset_core();
@@ -1506,6 +1694,7 @@ module ege_tb;
 
     // mid-traffic from random states, first access right after
     phase_start();
+    busy_resets = 0;
     for (int run = 0; run < 3; run++) begin
       random_start(1, 0);
       first_index_access(12);
@@ -1513,10 +1702,19 @@ module ege_tb;
       ring_chatter = 0;
       u_ring.drain();
       program_table(12, crossing_table_general);
+      for (int hop = 1; hop < RING_NODES; hop++)
+        settle_node(hop);
       random_traffic(12, 100, 1024);
       drain_tiles();
     end
-    report_check("reset_core_traffic", 1, "");
+    report_check("reset_core_traffic", busy_resets == 3,
+                 $sformatf("only %0d of 3 resets came with tiles outstanding", busy_resets));
+
+    // the first index and the initial credits, to the edge
+    phase_start();
+    credit_start(0);
+    credit_start(1);
+    report_check("credit_start", 1, "");
 
     // Credits: a held invalidate stops every lookup, so each slice takes its FIFO's worth
     // and what its pipeline holds. The stream stops at the first full slice, so later
@@ -1574,6 +1772,22 @@ module ege_tb;
     end
     $display("core reset across a table write: %0d old, %0d new", outcomes[0], outcomes[1]);
     report_check("reset_core_crossing", outcomes[0] > 0 && outcomes[1] > 0,
+                 "the sweep did not reach both sides of the write");
+
+    // The core reset in each core cycle of a table write, from the edge that drives
+    // its header until the node's busy flag has cleared, about 35 ns later
+    phase_start();
+    outcomes = '{0, 0, 0};
+    begin
+      string text = "";
+      for (int cycle = 0; cycle < CROSSING_CORE_CYCLES; cycle++) begin
+        crossing_at(cycle * period_ns, 1, 0, outcome);
+        outcomes[outcome]++;
+        text = {text, outcome == 0 ? "o" : outcome == 1 ? "n" : "x"};
+      end
+      $display("core reset in each core cycle of a table write (n new, o old): %s", text);
+    end
+    report_check("reset_core_each_cycle", outcomes[0] > 0 && outcomes[1] > 0,
                  "the sweep did not reach both sides of the write");
     phase_start();
     write_during_core_reset();
@@ -1638,14 +1852,35 @@ module ege_tb;
 
     // ring reset alone with traffic flowing: the tables keep their values
     phase_start();
+    busy_resets = 0;
     for (int run = 0; run < 3; run++) begin
       random_start(0, 1);
       first_ring_access();
       random_traffic(12, 100, 1024);
       random_traffic(13, 40, 64);
       drain_tiles();
+      for (int hop = 0; hop < RING_NODES; hop++)
+        settle_node(hop);
     end
-    report_check("reset_ring_traffic", 1, "");
+    report_check("reset_ring_traffic", busy_resets == 3,
+                 $sformatf("only %0d of 3 resets came with tiles outstanding", busy_resets));
+
+    // a table write taken at the first ring edge after the reset
+    phase_start();
+    for (int run = 0; run < 2; run++) begin
+      logic [31:0] rows [SLICES];
+      table_t next_table;
+      next_table = table_with_field(shadow[13], 0, shadow[13].dir_base[31:0] == dir_one ? dir_two : dir_one);
+      first_ring_write(next_table.dir_base[31:0]);
+      u_ring.drain();
+      settle_node(0);
+      shadow[13] = next_table;
+      for (int k = 0; k < SLICES; k++)
+        rows[k] = $urandom_range(63);
+      push_round(13, rows);
+      drain_tiles();
+    end
+    report_check("ring_first_write", 1, "");
 
     // R3 puts a ring reset in each ring cycle of a table write
     phase_start();
@@ -1665,9 +1900,12 @@ module ege_tb;
     build_crossing_tables();
     program_table(12, crossing_table_general);
 
+    // Together, then the ring reset 5 ns after the core's and 10 ns before it, so
+    // that each domain leaves reset while the other is still in it
     phase_start();
+    busy_resets = 0;
     for (int run = 0; run < 3; run++) begin
-      random_start(1, 1);
+      random_start(1, 1, run == 0 ? 0.0 : run == 1 ? 5.0 : -10.0);
       fork
         first_ring_access();
         first_index_access(12);
@@ -1675,10 +1913,13 @@ module ege_tb;
       drain_tiles();
       u_ring.drain();
       program_table(12, crossing_table_general);
+      for (int hop = 1; hop < RING_NODES; hop++)
+        settle_node(hop);
       random_traffic(12, 100, 1024);
       drain_tiles();
     end
-    report_check("reset_both_traffic", 1, "");
+    report_check("reset_both_traffic", busy_resets == 3,
+                 $sformatf("only %0d of 3 resets came with tiles outstanding", busy_resets));
 
     phase_start();
     program_table(13, crossing_table);
@@ -1821,7 +2062,10 @@ module ege_tb;
       "tile_backpressure": test_tile_backpressure();
       "ring": test_ring();
       "latency": test_latency();
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        watchdog_cycles = 100000;
+        test_reset_core();
+      end
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "case_file": test_case_file();
