@@ -53,7 +53,7 @@ Port                Width  Dir  Edge  Clock         Budget
 ``ring_out_data``   32     out  east  ring_clk      2.5 ns
 ``scan_en``         1      in   west  clk           half the period
 ``scan_in``         8      in   west  see below     half the period
-``scan_out``        8      out  east  see below     half the period
+``scan_out``        8      out  west  see below     half the period
 ==================  =====  ===  ====  ============  ==========================
 
 Scan chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. In ``shift``
@@ -78,7 +78,7 @@ Port                     Width       Dir  Edge  Clock     Budget
 ``ring_clk``             1           in   west  \-        \-
 ``rst_n``                1           in   west  async     888 ps to the
                                                           synchronizer
-``ring_rst_n``           1           in   west  async     888 ps to the
+``ring_rst_n``           1           in   west  async     5 ns to the
                                                           synchronizer
 ``scan_en``              1           in   west  clk       half the period
 ``scan_in``              8           in   west  see top   half the period
@@ -454,14 +454,57 @@ After ``ring_rst_n`` rises, ring words are taken from the third rising edge of
 
 A core reset alone clears the tables, and the host must write them again. A
 write that arrives during the core reset keeps its node busy and is applied
-when the reset ends. A write that is still crossing when the core reset starts
-is applied once the reset ends, even if the core had already applied it just
-before the reset. A write whose crossing had finished before the reset is
-cleared with the other registers. The table therefore ends at the written value
-or at its reset value, and is never written in part. A ring reset alone leaves
+when the reset ends. So is a write whose request the core side has not yet
+taken when the reset starts. A write that the core side has already applied is
+cleared with the other registers, even though its node can still show busy
+while the handshake ends. The table therefore ends at the written value or at
+its reset value, and is never written in part. A ring reset alone leaves
 the tables as they are, and a write caught by it is applied whole or not at
 all. The overrun and busy flags are cleared.
 
+
+Initial credits
+~~~~~~~~~~~~~~~
+
+Each slice returns its eight credits by itself once it leaves reset, and they
+travel to the top on the credit chain (``crd_out`` of slice k into ``crd_in`` of
+slice k - 1). Counted in rising ``clk`` edges after ``rst_n`` rises, the first
+credit of slice k takes this path:
+
+=============  =============================================================
+Edge           Event
+=============  =============================================================
+1, 2           the slice's core reset synchronizer releases
+3 to 6         the slice's credit return waits four cycles
+7              slice k sends its first credit on bit 0 of its ``crd_out``
+8 to 7 + k     the credit passes the credit registers of slices k - 1 to 0
+8 + k          the top's counter for slice k counts it
+=============  =============================================================
+
+The other seven follow one a cycle, and the eighth is counted at edge 15 + k.
+Every edge here comes one later if ``rst_n`` rises too close to an edge for it
+to count.
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+Slice  0     1     2     3     4     5     6     7
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+First  8     9     10    11    12    13    14    15
+Last   15    16    17    18    19    20    21    22
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The counters are not visible at the ports, but the index stream shows them. A
+beat that waits in the index port for credits is steered as if the port had
+taken it at the edge that counts the first credit of the highest-numbered slice
+it needs, or one edge after the beat ahead of it if that is later. Its tiles then leave
+exactly as many cycles after that edge as they would after the same beat taken
+by an idle strip that holds credits.
+
+For example, we offer beats from the first cycle after the reset. The first
+holds one index, for slice 0, and is taken at the 4th edge, the first at which
+``idx_ready`` is seen high. It is steered as if taken at the 8th. The second holds indices for slices 1 and 2 and is taken at
+the 5th edge. It waits for slice 2's credit and is steered as if taken at the
+10th, so slice 1's tile leaves a cycle later than its own credit would allow.
+If slice 2's credits came one cycle early, this beat would go at the 9th.
 
 Requests that meet
 ------------------
