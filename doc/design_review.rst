@@ -5,7 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it, and each finding was shown with a failing case. R1 to R15 are the findings
 on the plan, and S1 to S6 the cases of a second review of the fixed plan that
 held. Each fix is now part of the specification, and the status column says
-where it is built. Runs named ``+test=...`` are runs of the top-level testbench
+where it is built. T1 to T6 are not findings. They are the reset cases that the
+requirements ask to be tested, with the behaviour that the specification gives
+for them, and they are listed here so that every case has its cover in one
+place. Runs named ``+test=...`` are runs of the top-level testbench
 (``tb/ege_tb.sv``), and a name in parentheses is the check that the run
 reports.
 
@@ -47,7 +50,8 @@ reports.
      - high
      - Held address and data have no reset, only the request is cleared.
      - fixed in RTL
-     - ``+test=reset_ring`` (R3), reset in each ring cycle of a table write
+     - ``+test=reset_ring`` (R3), ring reset in each ring cycle of a table
+       write, and ``+test=reset_both`` (reset_both_crossing), both resets
    * - R4
      - Slice 7's credit loop is about 18 cycles. Four credits give 4/18 of a
        request a cycle against 1/4, about 1,780 rows per 1,000 cycles.
@@ -63,10 +67,11 @@ reports.
      - high
      - Minimum-width M6 straps on the slice's own tracks.
      - fixed in the flow
-     - ``reserved_free`` and ``m6_width`` of ``scripts/check_floorplan.tcl``
-       on the placed slice (``make check-floorplan``, in CI after global
-       placement). The check of the routed slice with its signal wires is
-       not built yet.
+     - ``make check-reserved`` on the routed slice, supply and signal wires
+       included (``slice_r5``: 0 of 8,890 M6 shapes too close), failing on
+       ``make check-reserved-test``, and ``reserved_free`` and ``m6_width``
+       of ``scripts/check_floorplan.tcl`` on the placed slice
+       (``make check-floorplan``, in CI after global placement)
    * - R6
      - A 56-byte row with widths (6,6,6,6) must unpack in cycles 0 to 3, but
        its CRC verdict comes in cycle 4, after three tile beats have left.
@@ -100,8 +105,9 @@ reports.
      - Gate held open in reset, and the minimum reset length counts its latch
        cycle.
      - fixed in RTL
-     - ``+test=reset_both``. The four-state reset simulation (Icarus) is not
-       built yet.
+     - ``make fourstate``, the four-state Icarus run in which no control
+       output is unknown after both resets at their minimum lengths (failing
+       on ``make fourstate-test``), and ``+test=reset_both``
    * - R10
      - The PDK's SRAM models OR a write into the old word, so a refilled
        victim line holds mixed offsets, and the register file model is
@@ -156,8 +162,9 @@ reports.
        slice nearest 24,000. At 32 the flow gave 38,837 cells, so it is 16
        (36,450).
      - no change
-     - the flow's synthesis report (``make slice-synth`` prints the count).
-       No run record holds it yet.
+     - the flow's synthesis report (``make slice-synth`` prints the count),
+       and the run record "Slice placement at 888 ps" (39,779 cells at 32,
+       36,450 at 16)
    * - S1
      - A lookup hits way 0 at its tag compare. In the next cycle a miss in the
        same set picks way 0, and its fill beat overwrites the line before the
@@ -198,9 +205,10 @@ reports.
      - Final timing on the merged layout, extracted flat. Until then the
        slice is extracted with its reserved tracks filled and the top with the
        slice's M6 shapes present.
-     - not built yet
-     - flat timing of the merged layout, as the sign-off plan states it (not
-       built yet)
+     - open
+     - open. ``make flat-timing`` times the top with every slice flat
+       (``top_r10`` with ``slice_r5``), but each level is still extracted
+       alone, so this coupling is in neither
    * - S5
      - The top's IR run sees the slices as macros that draw no current, so it
        reports only the top's own drop while the slices draw most of it (112
@@ -209,9 +217,10 @@ reports.
      - Each slice instance draws the power of the slice's own sign-off run,
        SRAMs included, which ``signoff`` takes by default for a hardened
        block.
-     - not built yet
-     - the top's static IR run in ``signoff``, after the slice's own run
-       with ``+test=workload`` activity (neither run made yet)
+     - fixed in sign-off
+     - the ir group of the top's sign-off, run ``top_r10``: 1.63% on VDD and
+       1.91% on VSS against the top's 2.0%, with each slice drawing the
+       power of ``slice_r5``'s run on ``+test=workload`` activity
    * - S6
      - A slice that returns four credits after reset leaves the top with four
        credits per slice, and R4 comes back.
@@ -219,4 +228,63 @@ reports.
      - Each slice returns eight credits after reset, one per FIFO entry, one a
        cycle from 4 cycles after it leaves reset.
      - fixed in RTL
-     - ``+test=workload`` (R4) and ``+test=reset_core`` (credits)
+     - ``+test=workload`` (R4), and ``+test=reset_core`` (credits, and
+       credit_start, which checks that each slice's first credit is counted
+       at its edge, 8 + k)
+   * - T1
+     - Each reset alone in mid-traffic: index traffic in flight, with a table
+       write and an invalidate of one slice in their crossings.
+     - \-
+     - A core reset drops the traffic and clears the tables. A ring reset
+       leaves the tables and the traffic as they are.
+     - tested
+     - ``+test=reset_core`` (reset_core_traffic) and ``+test=reset_ring``
+       (reset_ring_traffic), three resets each with tiles outstanding
+   * - T2
+     - An access in the first cycle after each reset ends.
+     - \-
+     - The first index beat is taken at the 4th ``clk`` edge. A ring write is
+       taken at the 3rd ``ring_clk`` edge.
+     - tested
+     - ``+test=reset_core`` (credit_start, taken at the 4th edge, and
+       reset_core_traffic), ``+test=reset_ring`` (ring_first_write, header
+       sampled at the 3rd edge) and ``+test=reset_both``
+       (reset_both_traffic, an index and a status read)
+   * - T3
+     - Both resets at their minimum lengths (16 ``clk`` and 4 ``ring_clk``
+       cycles), alone and together.
+     - \-
+     - Every reset in the testbench is at its minimum length.
+     - tested
+     - ``+test=reset_core``, ``+test=reset_ring`` and ``+test=reset_both``
+       (reset_both_traffic: together, the ring reset 5 ns after the core
+       reset and 10 ns before it)
+   * - T4
+     - The resets from a random start state.
+     - \-
+     - Random traffic, read latency, ``tile_ready`` and ring frames, then the
+       reset at a random cycle.
+     - tested
+     - reset_core_traffic, reset_ring_traffic and reset_both_traffic. Random
+       flop contents before the first reset come from ``signoff``'s gatesim
+       group, which repeats every run from three random starts.
+   * - T5
+     - A reset in each cycle of a ring-to-core transfer.
+     - \-
+     - The table ends at the written value or at its reset value, never in
+       part.
+     - tested
+     - ``+test=reset_core`` (reset_core_each_cycle, the core reset in each of
+       44 ``clk`` cycles of a table write, and reset_core_crossing),
+       ``+test=reset_ring`` (R3) and ``+test=reset_both``
+       (reset_both_crossing), each in 14 ``ring_clk`` cycles
+   * - T6
+     - The initial credits after a core reset reach the top at a given edge,
+       which no port shows directly.
+     - \-
+     - The interface specification gives the edge of each slice's first
+       credit and how a waiting beat is steered by it.
+     - tested
+     - ``+test=reset_core`` (credit_start), two patterns of beats that
+       between them make every slice's first credit the last one that some
+       beat waits for
