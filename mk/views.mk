@@ -11,9 +11,27 @@ VIEWS_TOP := $(VIEWS_BUILD)/ege_top
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
 
+# The views follow the results that they are made from: each level's views
+# depend on a stamp named by those results' real paths, sizes and times, so
+# that pointing VIEWS_TOP_RESULTS or the build/flow/ege_top link at another
+# run makes them again, even where that run is older.
+views_inputs = $(firstword $(shell (realpath $(1); stat -L -c '%s %Y' $(1)) 2>&1 | sha1sum))
+VIEWS_SLICE_INPUTS := $(addprefix $(VIEWS_SLICE_RESULTS)/,6_final.gds 6_final.v 6_final.odb 6_final.spef \
+  ege_slice.lef ege_slice_slow.lib ege_slice_typical.lib ege_slice_fast.lib)
+VIEWS_TOP_INPUTS := $(addprefix $(VIEWS_TOP_RESULTS)/,6_final.gds 6_final.v 6_final.odb 6_final.spef) \
+  $(addprefix $(VIEWS_SLICE_RESULTS)/,ege_slice_slow.lib ege_slice_typical.lib ege_slice_fast.lib)
+VIEWS_SLICE_STAMP := $(VIEWS_BUILD)/stamps/ege_slice.$(call views_inputs,$(VIEWS_SLICE_INPUTS))
+VIEWS_TOP_STAMP := $(VIEWS_BUILD)/stamps/ege_top.$(call views_inputs,$(VIEWS_TOP_INPUTS))
+
+$(VIEWS_SLICE_STAMP) $(VIEWS_TOP_STAMP):
+	rm -f $(basename $@).*
+	mkdir -p $(@D) && touch $@
+
 view_files = $(addprefix $(2)/$(1),.gds .lef .v $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) $(VIEWS_MODES:%=_%.sdc))
 VIEWS_SLICE_FILES := $(call view_files,ege_slice,$(VIEWS_SLICE))
 VIEWS_TOP_FILES := $(call view_files,ege_top,$(VIEWS_TOP))
+$(VIEWS_SLICE_FILES): $(VIEWS_SLICE_STAMP)
+$(VIEWS_TOP_FILES): $(VIEWS_TOP_STAMP)
 
 # an OpenROAD session of one level in the flow's environment
 define orfs_views
@@ -83,22 +101,22 @@ $(VIEWS_TOP)/ege_top_slow.spef: $(VIEWS_TOP_RESULTS)/6_final.spef
 $(VIEWS_TOP)/ege_top_typical.spef $(VIEWS_TOP)/ege_top_fast.spef: $(VIEWS_TOP)/ege_top_slow.spef
 	ln -f $< $@
 
-VIEWS_TOP_INPUTS := $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_RESULTS)/6_final.spef constraints/ege_top.sdc
+VIEWS_TOP_SESSION := $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_RESULTS)/6_final.spef constraints/ege_top.sdc
 
 # LEF with the slow corner's session
-$(VIEWS_TOP)/ege_top_slow.lib $(VIEWS_TOP)/ege_top.lef &: $(VIEWS_TOP_INPUTS) $(VIEWS_SLICE_RESULTS)/ege_slice_slow.lib \
+$(VIEWS_TOP)/ege_top_slow.lib $(VIEWS_TOP)/ege_top.lef &: $(VIEWS_TOP_SESSION) $(VIEWS_SLICE_RESULTS)/ege_slice_slow.lib \
   flow/scripts/views_top.tcl
 	$(call orfs_views,ege_top) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_top.tcl RUN_LOG_NAME_STEM=ege_top_slow \
 	  VIEWS_CORNER=slow VIEWS_RESULTS=$(abspath $(VIEWS_TOP_RESULTS)) run
 	test -s $(VIEWS_TOP)/ege_top_slow.lib -a -s $(VIEWS_TOP)/ege_top.lef
 
-$(VIEWS_TOP)/ege_top_typical.lib $(VIEWS_TOP)/ege_top_fast.lib: $(VIEWS_TOP)/ege_top_%.lib: $(VIEWS_TOP_INPUTS) \
+$(VIEWS_TOP)/ege_top_typical.lib $(VIEWS_TOP)/ege_top_fast.lib: $(VIEWS_TOP)/ege_top_%.lib: $(VIEWS_TOP_SESSION) \
   $(VIEWS_SLICE_RESULTS)/ege_slice_%.lib flow/scripts/views_top.tcl
 	$(call orfs_views,ege_top) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_top.tcl RUN_LOG_NAME_STEM=ege_top_$* \
 	  VIEWS_CORNER=$* VIEWS_RESULTS=$(abspath $(VIEWS_TOP_RESULTS)) run
 	test -s $@
 
-$(VIEWS_TOP)/ege_top_%.sdc: $(VIEWS_TOP_INPUTS) $(addprefix $(VIEWS_SLICE_RESULTS)/ege_slice_,$(VIEWS_CORNERS:=.lib)) \
+$(VIEWS_TOP)/ege_top_%.sdc: $(VIEWS_TOP_SESSION) $(addprefix $(VIEWS_SLICE_RESULTS)/ege_slice_,$(VIEWS_CORNERS:=.lib)) \
   flow/scripts/views_sdc.tcl
 	$(call orfs_views,ege_top) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=ege_top_$* \
 	  VIEWS_MODE=$* VIEWS_RESULTS=$(abspath $(VIEWS_TOP_RESULTS)) run
