@@ -95,15 +95,15 @@ export HOLD_SLACK_MARGIN = 15
 
 # clock tree
 # clk runs on the project's own spine (top_clock_spine.tcl), and the builder
-# grows trees only under its taps, the clock gates and ring_clk. Extra delay
-# buffers per area (area, count) set from the arrivals of the first trees.
-# The clock gates hang on their area's tap: run top_r10 gave them branches of
-# their own, 70 to 150 ps ahead, so as to bring the gated banks level with
-# the ungated registers, and the gates' enable paths lost that lead (-180 ps
-# at u_tile_mid_0's gate after the tree, -158 ps after global routing).
-# GATE_DELAYS and SLICE_HOP_TRIMS stay empty until the gated banks' own trees
-# are shallower.
-export TAP_DELAYS = 0 0 4 3 5 5 8 4
+# grows trees only under its taps and ring_clk. Extra delay buffers per area
+# (area, count) bring each area's registers level with the slices' own
+# registers beside them. The top has no clock gates since its stations load
+# through enables; with them the gated banks came 30 to 118 ps after the
+# ungated registers of their area (run top_r10). At the tree stage of run
+# top_r11 with the counts of top_r10 (3, 5 and 4 in areas 4, 5 and 8),
+# channel 3|4 came 48 ps early and channel 4|5 and the east block 35 ps and
+# 32 ps late against the mean at SS, one delay buffer being about 26 ps.
+export TAP_DELAYS = 0 0 4 5 5 4 8 3
 export GATE_DELAYS =
 export SLICE_HOP_TRIMS =
 export TOP_SDC = $(SDC_FILE)
