@@ -91,6 +91,150 @@ foreach {side check} {max setup min hold} {
   }
 }
 
+# clock at each slice's clock pin
+# The slice's clk pin is hierarchical here, so the rising edge of clk is read
+# at the first cell inputs behind it.
+proc clock_arrival {pin min_max} {
+  set arrival ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {\mclk \^ \(clock} [$path tag]]} continue
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$arrival eq "" || ($min_max eq "max" ? $time > $arrival : $time < $arrival)} {
+        set arrival $time
+      }
+    }
+    $paths finish
+  }
+  return $arrival
+}
+
+set clock_pins {}
+foreach slice $slices {
+  set name [get_full_name $slice]
+  set late ""
+  set early ""
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name/clk]] {
+    if {![$pin is_leaf] || ![$pin is_load]} continue
+    set time [clock_arrival $pin max]
+    if {$time ne "" && ($late eq "" || $time > $late)} {
+      set late $time
+    }
+    set time [clock_arrival $pin min]
+    if {$time ne "" && ($early eq "" || $time < $early)} {
+      set early $time
+    }
+  }
+  if {$late eq "" || $early eq ""} {
+    lappend clock_pins [format "clock %s none" $name]
+  } else {
+    lappend clock_pins [format "clock %s %.1f %.1f" $name $late $early]
+  }
+}
+
+# nets over the slices
+# FLAT_CROSSING lists the top's nets with M6 wire over a slice and its length
+# (crossing_nets.tcl). Nets with less than 1 um over a slice only touch its
+# edge. The stage delay runs from the latest arrival at the
+# driver's inputs to the latest at its loads, so it holds the driver's
+# slowdown as well as the wire.
+proc worst_arrival {pin} {
+  set arrival ""
+  foreach vertex [$pin vertices] {
+    set path [sta::vertex_worst_arrival_path $vertex max]
+    if {$path ne "NULL"} {
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  return $arrival
+}
+
+set over_nets {}
+set over_missing 0
+set over_cap 0.0
+set over_worst ""
+set scene [sta::cmd_scene]
+if {[info exists ::env(FLAT_CROSSING)] && $::env(FLAT_CROSSING) ne ""} {
+  set list [open $::env(FLAT_CROSSING)]
+  set file [open $out/crossing_nets.rpt w]
+  puts $file [format "%-50s %8s %10s %10s" net "over um" "wire fF" "stage ps"]
+  while {[gets $list line] >= 0} {
+    lassign $line name length
+    if {$length < 1.0} continue
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} {
+      incr over_missing
+      continue
+    }
+    lappend over_nets $net
+    set cap [expr {[sta::capacitance_sta_ui [$net wire_capacitance $scene max]]}]
+    set over_cap [expr {$over_cap + $cap}]
+    set driver ""
+    set load ""
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_leaf]} continue
+      if {[$pin is_driver]} {
+        set driver $pin
+      } elseif {[$pin is_load]} {
+        set time [worst_arrival $pin]
+        if {$time ne "" && ($load eq "" || $time > $load)} {
+          set load $time
+        }
+      }
+    }
+    $pins finish
+    set input ""
+    if {$driver ne "" && ![$driver is_top_level_port]} {
+      foreach pin [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"] {
+        set time [worst_arrival $pin]
+        if {$time ne "" && ($input eq "" || $time > $input)} {
+          set input $time
+        }
+      }
+    }
+    set stage none
+    if {$load ne "" && $input ne ""} {
+      set stage [format %.1f [expr {$load - $input}]]
+      if {$over_worst eq "" || $stage > $over_worst} {
+        set over_worst $stage
+      }
+    }
+    puts $file [format "%-50s %8.1f %10.2f %10s" $name $length $cap $stage]
+  }
+  close $list
+  close $file
+}
+
+# worst paths along those nets
+set over_paths {}
+foreach {side check} {max setup min hold} {
+  set over_wns($check) none
+  if {![llength $over_nets]} continue
+  set paths [find_timing_paths -path_delay $side -through $over_nets -group_path_count 3 \
+    -endpoint_path_count 1 -sort_by_slack]
+  with_output_to_variable text {
+    sta::report_path_ends $paths
+  }
+  set file [open $out/over_$check.rpt w]
+  puts $file $text
+  close $file
+  if {[llength $paths]} {
+    set over_wns($check) [format %.1f [get_property [lindex $paths 0] slack]]
+  }
+  foreach path [lrange $paths 0 2] {
+    lappend over_paths [format "%-6s %-6s %-5s %8.1f %8.1f  %s -> %s" $corner $mode $check \
+      [get_property $path slack] [sta::time_sta_ui [$path data_arrival_time]] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # drivers without parasitics
 # A driver with no load, such as a clock tree's dummy load cell or an unread
 # input, has nothing to time, so only loaded drivers count against the run. A
@@ -153,6 +297,12 @@ puts $file [format "row   %-6s %-6s %10s %12s %10s %12s %12s %11s" $corner $mode
 foreach line $crossing {
   puts $file "path  $line"
 }
+foreach line $over_paths {
+  puts $file "over  $line"
+}
+foreach line $clock_pins {
+  puts $file $line
+}
 puts $file "slices [llength $slices]"
 if {$mode eq "shift"} {
   puts $file "note  $corner $mode: SE held at 1 on [llength $flops] scan flops, [llength $gates] clock gates left free"
@@ -161,6 +311,12 @@ puts $file "setup $setup_wns"
 puts $file "hold $hold_wns"
 puts $file "crossing_setup $crossing_wns(setup)"
 puts $file "crossing_hold $crossing_wns(hold)"
+puts $file "over_nets [llength $over_nets]"
+puts $file "over_missing $over_missing"
+puts $file [format "over_cap %.3f" [expr {$over_cap / 1000.0}]]
+puts $file "over_stage [expr {$over_worst eq "" ? "none" : $over_worst}]"
+puts $file "over_setup $over_wns(setup)"
+puts $file "over_hold $over_wns(hold)"
 puts $file "unannotated $unannotated"
 puts $file "unloaded $unloaded"
 puts $file "partial $partial"

@@ -10,6 +10,7 @@ top_netlist=${FLAT_TOP_NETLIST-build/flow/ege_top/results/6_final.v}
 top_spef=${FLAT_TOP_SPEF-build/flow/ege_top/results/6_final.spef}
 slice_netlist=${FLAT_SLICE_NETLIST-build/flow/ege_slice/results/6_final.v}
 slice_spef=${FLAT_SLICE_SPEF-build/flow/ege_slice/results/6_final.spef}
+crossing=${FLAT_CROSSING-}
 corners=${FLAT_CORNERS:-slow fast}
 modes=${FLAT_MODES:-func shift}
 report=$out/flat_timing.rpt
@@ -28,6 +29,9 @@ if [[ -z $top_spef ]]; then
   failures+=("no top SPEF")
 elif [[ ! -f $top_spef ]]; then
   failures+=("missing $top_spef")
+fi
+if [[ -n $crossing && ! -f $crossing ]]; then
+  failures+=("missing $crossing")
 fi
 for corner in slow fast; do
   for mode in func shift; do
@@ -66,7 +70,7 @@ if [[ -f $top_netlist && -f $slice_netlist && -f $slice_spef && ( -z $top_spef |
       echo "flat timing: $corner $mode"
       FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_LIBS="$libs" FLAT_OUT="$session" \
         FLAT_TOP_NETLIST="$top_netlist" FLAT_TOP_SPEF="$top_spef" \
-        FLAT_SLICE_NETLIST="$slice_netlist" FLAT_SLICE_SPEF="$slice_spef" \
+        FLAT_SLICE_NETLIST="$slice_netlist" FLAT_SLICE_SPEF="$slice_spef" FLAT_CROSSING="$crossing" \
         FLAT_SDC=constraints/ege_top.sdc FLAT_THREADS="${FLAT_THREADS:-4}" \
         timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing/flat_timing.tcl > "$session/sta.log" 2>&1
       status=$?
@@ -110,6 +114,13 @@ if [[ -f $top_netlist && -f $slice_netlist && -f $slice_spef && ( -z $top_spef |
         failures+=("$corner $mode: $unannotated loaded drivers without parasitics")
       fi
       [[ $(value partial) == 0 ]] || failures+=("$corner $mode: $(value partial) drivers with partial parasitics")
+      if grep -q '^clock .* none$' "$session/summary.txt"; then
+        failures+=("$corner $mode: no clock arrival at $(awk '$1 == "clock" && $3 == "none" { print $2; exit }' "$session/summary.txt")")
+      fi
+      if [[ -n $crossing ]]; then
+        [[ $(value over_missing) == 0 ]] || failures+=("$corner $mode: $(value over_missing) nets over the slices not found")
+        [[ $(value over_nets) =~ ^[1-9] ]] || failures+=("$corner $mode: no nets over the slices")
+      fi
       if [[ -s $session/check_setup.rpt ]]; then
         failures+=("$corner $mode: $(head -1 "$session/check_setup.rpt")")
       fi
@@ -129,6 +140,9 @@ fi
   fi
   echo "slice netlist  $slice_netlist"
   echo "slice SPEF     $slice_spef, read for each instance"
+  if [[ -n $crossing ]]; then
+    echo "nets over the slices from $crossing"
+  fi
   summaries=""
   for corner in $corners; do
     for mode in $modes; do
@@ -146,6 +160,35 @@ fi
     grep -h '^path ' $summaries | cut -c7-
     echo
     grep -h '^note ' $summaries | cut -c7-
+    echo
+    echo "clock arrival at each slice's clock pin, rising edge of clk, late and early"
+    printf "%-13s" ""
+    for summary in $summaries; do
+      name=$(basename "$(dirname "$summary")")
+      printf "%16s" "${name/_/ }"
+    done
+    echo
+    for slice in $(awk '$1 == "clock" { print $2 }' $summaries | sort -u -V); do
+      printf "%-13s" "$slice"
+      for summary in $summaries; do
+        awk -v slice="$slice" '$1 == "clock" && $2 == slice { if ($3 == "none") printf "%16s", "none"; else printf "%8.1f%8.1f", $3, $4; found = 1 }
+          END { if (!found) printf "%16s", "-" }' "$summary"
+      done
+      echo
+    done
+    if [[ -n $crossing ]]; then
+      echo
+      echo "nets over the slices (at least 1 um of M6 over a slice)"
+      echo "corner mode      nets  wire pF  worst stage  setup WNS  hold WNS"
+      for summary in $summaries; do
+        name=$(basename "$(dirname "$summary")")
+        awk -v name="${name/_/ }" '{ v[$1] = $2 }
+          END { printf "%-13s %6s %8s %12s %10s %9s\n", name, v["over_nets"], v["over_cap"], v["over_stage"], v["over_setup"], v["over_hold"] }' "$summary"
+      done
+      echo
+      echo "The worst paths along them (slack, data arrival):"
+      grep -h '^over ' $summaries | cut -c7-
+    fi
     echo
     echo "drivers without parasitics"
     for summary in $summaries; do
