@@ -8,10 +8,15 @@ SIGNOFF_JOBS ?= 8
 .PHONY: all ci lock bench mutants early-slice early-top model-test signoff signoff-slice signoff-top clean
 all: ci
 
-# The README's test command. Each step's log is in build/ci/.
-CI_STEPS := lock bench model-test ci-flow check-floorplan-test early-slice early-top mutants
+# The README's test command. Each step's log is in build/ci/. A step starts
+# when the steps after its colon have ended, so the bench and the mutants run
+# beside the flow, and every slice check shares one global placement. The
+# flow up to the top's early run is the longest chain, so the bench and the
+# mutants run at a lower priority.
+CI_STEPS := lock bench model-test mutants slice-global-place ci-flow:slice-global-place \
+  check-floorplan-test:slice-global-place early-slice:slice-global-place early-top:slice-global-place
 ci:
-	scripts/ci_steps.sh $(CI_STEPS)
+	STEP_PARALLEL=1 STEP_NICE="bench mutants" scripts/ci_steps.sh $(CI_STEPS)
 
 # Both levels from the RTL to GDS, the sign-off command in full at both
 # levels, and the project's own checks. It runs outside CI, for some hours.
@@ -42,7 +47,7 @@ mutants:
 	signoff run signoff/ege_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/ege_top.mutants
 
 # constraints and taps before routing: the slice as CI places it, the top as synthesized
-early-slice: ci-flow
+early-slice: slice-global-place
 	signoff run signoff/ege_slice.toml --early build/flow/ege_slice/results/3_3_place_gp.odb --out build/signoff/ege_slice.early
 
 early-top: top-synth

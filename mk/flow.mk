@@ -36,6 +36,7 @@ SLICE_SYNTH := $(call stamp,ege_slice,synth,$(SLICE_RTL) designs/ege_slice.json 
 SLICE_FLOORPLAN := $(call stamp,ege_slice,floorplan,flow/ege_slice/config.mk \
   $(addprefix flow/scripts/,slice_footprint.tcl slice_tracks.tcl slice_pins.tcl slice_netlist.tcl lane_buffers.tcl \
   scan_swap.tcl slice_macros.tcl lane_placement.tcl slice_pdn.tcl slice_pdn_m6.tcl),$(SLICE_SYNTH))
+SLICE_GLOBAL_PLACE := $(call stamp,ege_slice,global_place,flow/ege_slice/config.mk flow/scripts/scan_stitch.tcl,$(SLICE_FLOORPLAN))
 SLICE_PLACE := $(call stamp,ege_slice,place,flow/ege_slice/config.mk,$(SLICE_FLOORPLAN))
 SLICE_REPORT := $(call stamp,ege_slice,report,flow/scripts/report_place.tcl,$(SLICE_PLACE))
 SLICE_ABSTRACT := $(call stamp,ege_slice,abstract,flow/scripts/slice_abstract.tcl,$(SLICE_PLACE))
@@ -54,11 +55,12 @@ TOP_PLACE := $(call stamp,ege_top,place,flow/ege_top/config.mk \
   top_scan_stitch.tcl top_tracks.tcl top_repair.tcl),$(TOP_FLOORPLAN))
 TOP_REPORT := $(call stamp,ege_top,report,flow/scripts/report_place.tcl,$(TOP_PLACE))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place \
-  ci-flow check-floorplan check-floorplan-test
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract top-synth top-floorplan \
+  top-place ci-flow check-floorplan check-floorplan-test
 
 slice-synth: $(SLICE_SYNTH)
 slice-floorplan: $(SLICE_FLOORPLAN)
+slice-global-place: $(SLICE_GLOBAL_PLACE)
 slice-place: $(SLICE_PLACE) $(SLICE_REPORT)
 slice-abstract: $(SLICE_ABSTRACT)
 top-synth: $(TOP_SYNTH)
@@ -66,8 +68,7 @@ top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACE) $(TOP_REPORT)
 
 # CI: the slice through global placement, then the floorplan check
-ci-flow: $(SLICE_FLOORPLAN)
-	$(call orfs,ege_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+ci-flow: $(SLICE_GLOBAL_PLACE)
 	$(call orfs,ege_slice) RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks run
 	! grep -E 'STA-[0-9]+.*(not found|matched nothing)|^Warning: There (is|are) ' $(FLOW_BUILD)/ege_slice/logs/ci_checks.log | grep -v 'STA-1111'
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=3_3_place_gp
@@ -83,9 +84,21 @@ $(SLICE_FLOORPLAN): $(SLICE_SYNTH)
 	$(call orfs,ege_slice) do-floorplan
 	mkdir -p $(@D) && touch $@
 
+# Global placement has a stamp of its own, so that CI's checks and the rest of
+# the placement share one run of it. The placement skips it when that stamp is
+# newer than the floorplan's.
+$(SLICE_GLOBAL_PLACE): $(SLICE_FLOORPLAN)
+	rm -f $(FLOW_BUILD)/ege_slice/stamps/global_place.*
+	$(call orfs,ege_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mkdir -p $(@D) && touch $@
+
 $(SLICE_PLACE): $(SLICE_FLOORPLAN)
 	rm -f $(FLOW_BUILD)/ege_slice/stamps/place.*
-	$(call orfs,ege_slice) do-place do-3_6_place_repair_timing
+	if [ $(SLICE_GLOBAL_PLACE) -nt $(SLICE_FLOORPLAN) ]; then \
+	  $(call orfs,ege_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing; \
+	else \
+	  $(call orfs,ege_slice) do-place do-3_6_place_repair_timing; \
+	fi
 	mkdir -p $(@D) && touch $@
 
 # timing by unit and a picture of the placed slice, in reports/
@@ -150,6 +163,6 @@ check-floorplan:
 
 # The check must fail on settings that route the slice on M7.
 check-floorplan-test: FLOORPLAN_STAGE = 3_3_place_gp
-check-floorplan-test: ci-flow
+check-floorplan-test: $(SLICE_GLOBAL_PLACE)
 	! $(call check_floorplan,ege_slice,tests/cases/floorplan_m7_slice/config.mk) > $(FLOW_BUILD)/check_floorplan_test.log
 	grep -q '^FAIL routing_layers' $(FLOW_BUILD)/check_floorplan_test.log
