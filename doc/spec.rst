@@ -841,14 +841,20 @@ In ``func`` mode ``scan_en`` is low, ``clk`` runs at 888 ps and ``ring_clk`` at
 scan flop takes its scan input and every clock gate is held open. Both resets
 are held high during shift.
 
-Scan uses eight chains, with ``scan_in[7:0]`` on the west edge and
-``scan_out[7:0]`` on the east edge, chained through the slices like the ring.
-Chains 0 to 6 hold core-domain flops and chain 7 the ring-domain flops, and no
-chain mixes clock domains. The flow replaces every functional flop with a scan
-flop at the floorplan and stitches the chains after placement. In the RTL
-``scan_in`` is unused and ``scan_out`` is tied low. The top's own flops are
-stitched in where a chain passes them (west block, channel stations, east
-block). Synchronizer flops stay plain flops and off the chains, so that no
+Scan uses eight chains, with ``scan_in[7:0]`` and ``scan_out[7:0]`` both on
+the west edge. Each chain runs east through the eight slices, slice to slice
+exactly as the RTL connects them, and then back west through the top's own
+flops: the east block, the channel 4|5 and channel 3|4 stations and the west
+block. The way back crosses the slices on reserved M6 tracks with repeaters in
+the channels, like any other crossing, so each slice carries eight more
+crossings. Chains 0 to 6 hold core-domain flops and chain 7 the ring-domain
+flops, and no chain mixes clock domains. The flow replaces every functional
+flop with a scan flop at the floorplan and stitches the chains after
+placement. In the slice's RTL ``scan_in`` is unused and ``scan_out`` is tied
+low. The scan ports used to sit on opposite edges, with the top's flops
+stitched in between the slices, but then a slice's ``scan_in`` pin was driven
+by a top flop that the RTL does not have, and the equivalence checks failed on
+22 such pins. Synchronizer flops stay plain flops and off the chains, so that no
 chain segment at either level ends on a synchronizer's first stage, whose value
 after a capture can still be settling. Reset synchronizer flops have an
 asynchronous reset and are not scanned either.
