@@ -206,9 +206,13 @@ reports.
        slice is extracted with its reserved tracks filled and the top with the
        slice's M6 shapes present.
      - open
-     - open. ``make flat-timing`` times the top with every slice flat
-       (``top_r10`` with ``slice_r5``), but each level is still extracted
-       alone, so this coupling is in neither
+     - open. ``make flat-timing`` extracts each level with the other's
+       shapes beside it, the slice with every reserved M6 track filled and
+       the top with the slice's M5 and M6 shapes. On ``top_r10`` with
+       ``slice_r5`` it gives -89.8 ps of setup at SS and -19.5 ps (SS) and
+       -16.1 ps (FF) of hold (run record "Flat timing with the coupling
+       between the levels"). It stays open while flat timing misses, and no
+       merged flat extraction is made.
    * - S5
      - The top's IR run sees the slices as macros that draw no current, so it
        reports only the top's own drop while the slices draw most of it (112
