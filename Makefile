@@ -23,7 +23,7 @@ ci:
 # The top is made in a make of its own, after the slice's views, so that its
 # stages see their content.
 SIGNOFF_STEPS := slice-final slice-views top-final views views-check signoff-slice signoff-top physical-checks \
-  scan-flush flat-timing fourstate latency
+  scan-flush flat-timing fourstate latency formal
 signoff:
 	STEP_LOGS=build/signoff/steps STEP_NAME=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
