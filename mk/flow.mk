@@ -52,7 +52,8 @@ TOP_FLOORPLAN := $(call stamp,ege_top,floorplan,flow/ege_top/config.mk $(wildcar
   $(addprefix flow/scripts/,top_pins.tcl scan_swap.tcl top_floorplan.tcl top_pdn.tcl top_blockages.tcl),$(TOP_SYNTH))
 TOP_PLACE := $(call stamp,ege_top,place,flow/ege_top/config.mk \
   $(addprefix flow/scripts/,top_areas.tcl top_buffers.tcl top_settle.tcl top_global_place_post.tcl \
-  top_scan_stitch.tcl top_tracks.tcl top_repair.tcl),$(TOP_FLOORPLAN))
+  top_scan_common.tcl top_scan_heads.tcl top_scan_stitch.tcl top_tracks.tcl top_port_cells.tcl \
+  top_repair.tcl),$(TOP_FLOORPLAN))
 TOP_REPORT := $(call stamp,ege_top,report,flow/scripts/report_place.tcl,$(TOP_PLACE))
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract top-synth top-floorplan \

@@ -41,7 +41,95 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend ::twin_blockages [odb::dbObstruction_create [ord::get_db_block] $m5 \
     [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set_global_routing_layer_adjustment M6 0.60
+
+# M6 over the twins: the reserved tracks of each gcell row exactly
+# A flat adjustment of 0.60 on M6 left two tracks in some gcell rows over
+# the slices where three reserved tracks were assigned (overflow 1 in 102 to
+# 260 gcells a slice in runs top_r10 and top_r11), and cut M6 by the same
+# share in the top's own areas, where the west and east blocks overflowed.
+# Each gcell row over a slice keeps as many tracks as it holds reserved
+# ones, one fewer where a slice supply strap lies in it (the router's vias
+# onto the strap, as top_tracks.tcl counts them), and the top's own areas
+# keep the platform's adjustment.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gcell [expr {round(0.57 * $dbu)}]
+set m6 [[ord::get_db_tech] findLayer M6]
+set heights [lsort -integer [[$block findTrackGrid $m6] getGridY]]
+set first [expr {round(0.016 * $dbu)}]
+set reserved_pitch [expr {round(0.192 * $dbu)}]
+set strap_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $twin} continue
+  set origin_y [lindex [$inst getOrigin] 1]
+  foreach mterm [[[ord::get_db] findMaster ege_slice] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        dict set strap_rows [expr {($origin_y + ([$box yMin] + [$box yMax]) / 2) / $gcell}] 1
+      }
+    }
+  }
+  break
+}
+# A region's adjustment applies to the capacity that the layer's adjustment
+# left, so M6 takes its share region by region: the platform's in the top's
+# own areas, and the reserved tracks over the slices.
+set_global_routing_layer_adjustment M6 0
+set spans {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $twin} {
+    lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set die [$block getDieArea]
+set west [$die xMin]
+foreach span [concat [lsort -integer -index 0 $spans] [list [list [$die xMax] [$die xMax]]]] {
+  lassign $span east next
+  if {$east > $west} {
+    set_global_routing_region_adjustment [list [ord::dbu_to_microns $west] [ord::dbu_to_microns [$die yMin]] \
+      [ord::dbu_to_microns $east] [ord::dbu_to_microns [$die yMax]]] -layer M6 -adjustment 0.25
+  }
+  set west $next
+}
+
+set rows [expr {[[$block getDieArea] yMax] / $gcell + 1}]
+set adjusted 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $twin} continue
+  set box [$inst getBBox]
+  for {set row 0} {$row < $rows} {incr row} {
+    set low [expr {$row * $gcell}]
+    set high [expr {$low + $gcell}]
+    if {$high <= [$box yMin] || $low >= [$box yMax]} continue
+    set tracks 0
+    set reserved 0
+    foreach y $heights {
+      if {$y < $low || $y >= $high} continue
+      incr tracks
+      if {($y - $first) % $reserved_pitch == 0} {
+        incr reserved
+      }
+    }
+    if {!$tracks} continue
+    if {[dict exists $strap_rows $row] && $reserved > 0} {
+      incr reserved -1
+    }
+    # Only the gcells wholly over the slice: a region takes in every gcell
+    # that it touches, and the columns astride the slice's edges kept one
+    # track (overflow in every channel's column at the slice's west edge).
+    set margin [expr {$gcell / 10}]
+    set west_x [expr {(([$box xMin] + $gcell - 1) / $gcell) * $gcell + $margin}]
+    set east_x [expr {([$box xMax] / $gcell) * $gcell - $margin}]
+    set_global_routing_region_adjustment [list [ord::dbu_to_microns $west_x] \
+      [ord::dbu_to_microns [expr {$low + $margin}]] [ord::dbu_to_microns $east_x] \
+      [ord::dbu_to_microns [expr {$high - $margin}]]] -layer M6 \
+      -adjustment [format %.4f [expr {1.0 - ($reserved + 0.5) / $tracks}]]
+    incr adjusted
+  }
+}
+utl::info FLW 959 "$adjusted gcell rows over the slices keep their reserved M6 tracks"
 
 # The router gives up a clock net's non-default rule one net at a time when
 # it cannot clear its overflow, and reran its ten rounds for each (eight
