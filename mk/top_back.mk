@@ -64,11 +64,11 @@ $(TOP_ROUTE_REPORT): $(TOP_FINAL)
 	touch $@
 
 # ECO on the routed top
-# Repair of slew, setup and hold on the extracted routed top, then every
-# signal wire removed and the whole top routed again from the guides
-# (top_eco.tcl says why), in a folder of its own that starts from the routed
-# database. Its final views then take the place of the top's. It joins make
-# signoff once a whole sign-off run has been made on its result.
+# Repair of slew, setup and hold on the extracted routed top, then a detailed
+# route of only the nets that the repair touched, every other wire kept, in
+# a folder of its own that starts from the routed database. Its final views
+# then take the place of the top's. It joins make signoff once a whole
+# sign-off run has been made on its result.
 TOP_ECO_DIR := $(FLOW_BUILD)/ege_top_eco
 TOP_ECO := $(call stamp,ege_top,eco,flow/ege_top/config.mk constraints/ege_top.sdc \
   $(addprefix flow/scripts/,top_eco.tcl top_areas.tcl top_back_report.tcl),$(TOP_FINAL))

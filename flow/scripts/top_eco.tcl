@@ -37,6 +37,18 @@ proc cells_beside {rows inst} {
   return $found
 }
 
+# pins of a net, as inst/pin and port names
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 if {$::env(ECO_STEP) ni {repair route}} {
   error "ECO_STEP must be repair or route, not '$::env(ECO_STEP)'"
 }
@@ -66,10 +78,13 @@ if {$::env(ECO_STEP) eq "repair"} {
   set_propagated_clock [all_clocks]
   report_corners before
 
-  # Placement before the repair
+  # Placement and connections before the repair
   foreach inst [$block getInsts] {
     set placed_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] \
       [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    set pins_before([$net getName]) [net_pins $net]
   }
 
   remove_fillers
@@ -182,28 +197,34 @@ if {$::env(ECO_STEP) eq "repair"} {
   }
   utl::info FLW 1102 "placement violations [check_placement -verbose], [dict size $free] cells moved aside for resized repeaters"
 
-  set changed 0
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {![info exists placed_before($name)] || $placed_before($name) ne $now} {
-      incr changed
+      dict set changed $name 1
     }
   }
-  utl::info FLW 1103 "$changed cells new, resized or moved"
 
   log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  # Every signal wire goes, and the detailed router routes the whole top
-  # again from the guides: the old ones and those of the changed nets. Where
-  # some nets keep their wires, the router's first passes leave those nets
-  # alone but find about 500,000 violations in every tenth of the top
-  # (4,667 from scratch in run top_r9b), whether or not those nets keep
-  # their guides.
+  # Nets to reroute
+  # A net is routed again when it is new, when its pins changed, or when a
+  # cell on it is new, resized or moved. Every other net keeps its wire.
+  set reroute 0
   set unguided 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set touched 1
+      }
+    }
+    if {!$touched} continue
+    incr reroute
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -211,8 +232,9 @@ if {$::env(ECO_STEP) eq "repair"} {
       incr unguided
     }
   }
+  utl::info FLW 1103 "[dict size $changed] cells new, resized or moved, $reroute nets to reroute"
   if {$unguided} {
-    utl::error FLW 1104 "$unguided nets of two or more pins have no route guide"
+    utl::error FLW 1104 "$unguided nets to reroute have no route guide"
   }
 
   report_design_area
@@ -225,10 +247,95 @@ if {$::env(ECO_STEP) eq "repair"} {
 if {$::env(ECO_STEP) eq "route"} {
   load_design 5_1_grt.odb 5_1_grt.sdc
   set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+
+  # Kept wires held as special wiring
+  # In a new session the router takes a kept net's wire for initial routing.
+  # Its first passes then neither route such a net nor count its wire as an
+  # obstacle, so the new routes were laid across the kept wires (about
+  # 500,000 violations after a fifth of the first pass on top_r9b). For the
+  # route each kept net becomes a special net whose wire shapes are special
+  # wires, which the router keeps clear of and never moves, and its own wire
+  # is set aside and attached again afterwards.
+  set held {}
+  set shapes 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    set special [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    lappend held $net $wire
+  }
+  utl::info FLW 1106 "[expr {[llength $held] / 2}] nets hold their wires as $shapes special shapes"
+
+  set unguided 0
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    incr rerouted
+    if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    utl::error FLW 1107 "$unguided of $rerouted nets to route have no route guide"
+  }
+  utl::info FLW 1108 "$rerouted nets to route"
+
+  # Stored pin access
+  # The router takes the access points stored in the database without their
+  # link to it. The held nets' pins kept those points, and writing the
+  # result stopped at them (DRT-0300, preferred access point not found), so
+  # every stored point is cleared and the router works out the ones that it
+  # needs, as it would from a DEF.
+  set indexes {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    if {[$inst getPinAccessIdx] >= 0} {
+      dict set indexes [$inst getMaster] [$inst getPinAccessIdx] 1
+    }
+  }
+  dict for {master used} $indexes {
+    foreach index [dict keys $used] {
+      $master clearPinAccess $index
+    }
+  }
 
   log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+  # Kept wires back
+  foreach {net wire} $held {
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+
   check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
   if {![design_is_routed]} {
     error "Design has unrouted nets."
