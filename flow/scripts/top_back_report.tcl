@@ -4,35 +4,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 set corner $::env(REPORT_CORNER)
-
-# Clock gates in shift
-# The kit's ICG views put the condition ENA + !ENA * SE on the clock arc, and
-# the timer passes no clock edge through a gate whose SE is held at 1. In
-# shift every gated register then lost its clock (6,608 of 9,459 on
-# top_r10e), the port budgets moved to an earlier register, and hold at FF
-# read -30.6 ps against sign-off's +0.8 ps. The sequential views are read
-# from copies without the condition, as sign-off reads them.
-set condition {when : "(ENA) + (!ENA * SE)";}
-set ungated 0
 foreach library $::env(LIB_FILES) {
   if {[string match *ege_slice_slow.lib $library]} {
     set library [string map [list ege_slice_slow.lib ege_slice_$corner.lib] $library]
   }
-  if {[string match *_SEQ_* [file tail $library]]} {
-    set stream [open $library]
-    set text [read $stream]
-    close $stream
-    set stripped [string map [list $condition {}] $text]
-    incr ungated [expr {([string length $text] - [string length $stripped]) / [string length $condition]}]
-    set library $::env(OBJECTS_DIR)/[file tail $library]
-    set stream [open $library w]
-    puts -nonewline $stream $stripped
-    close $stream
-  }
   read_liberty $library
-}
-if {!$ungated} {
-  utl::error FLW 1110 "the sequential views hold no ICG clock arc condition to take out"
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef

@@ -2,30 +2,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 set corner $::env(REPORT_CORNER)
-
-# The sequential views are read without the ICG clock arc condition, which
-# stops the clock at every gate in shift (top_back_report.tcl says more).
-set condition {when : "(ENA) + (!ENA * SE)";}
-set ungated 0
 foreach library $::env(LIB_FILES) {
   if {[string match *ege_slice_slow.lib $library]} {
     set library [string map [list ege_slice_slow.lib ege_slice_$corner.lib] $library]
   }
-  if {[string match *_SEQ_* [file tail $library]]} {
-    set stream [open $library]
-    set text [read $stream]
-    close $stream
-    set stripped [string map [list $condition {}] $text]
-    incr ungated [expr {([string length $text] - [string length $stripped]) / [string length $condition]}]
-    set library $::env(OBJECTS_DIR)/[file tail $library]
-    set stream [open $library w]
-    puts -nonewline $stream $stripped
-    close $stream
-  }
   read_liberty $library
-}
-if {!$ungated} {
-  utl::error FLW 1110 "the sequential views hold no ICG clock arc condition to take out"
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
