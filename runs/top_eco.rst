@@ -133,10 +133,13 @@ The other usual suspects were checked and match: one corner a session, the
 SPEF read once for that corner, the same driving cell on the inputs, and func
 read before shift in one session gives the same -30.6 ps as shift alone.
 
-The route report now reads the sequential views from copies without the
-condition. On ``top_r10e`` it gives
+Read from a run-time copy of the sequential views without the condition, the
+route report on ``top_r10e`` gave
 ``fast shift setup WNS 464.0 TNS 0.0 hold WNS 0.8``, sign-off's figure, from
-the flow's own extraction.
+the flow's own extraction. That copy was taken back out of the report: the
+project copies none of the kit's files, and since the stations load through
+enables (commit ``1d1672e``) the top has no clock gate left, so the report
+reads the kit's views as they are and meets no such gate in shift.
 
 Flat timing's -27.0 ps in shift is another case. It ran on ``top_r10`` before
 the ECO, its worst shift path is ``scan_in[7]`` into
