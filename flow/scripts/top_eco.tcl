@@ -123,6 +123,29 @@ if {$::env(ECO_STEP) eq "repair"} {
   utl::info FLW 1105 "$upsized buffers that drive a pin over the slew limit became BUFx8"
   report_corners "crossing drivers"
 
+  # Hold cells on paths that miss setup
+  # Hold repair after the tree put delay cells where the placement's estimates
+  # left setup room, some on an input's own net, ahead of both its short
+  # branch, which needs the delay at the fast corner, and its long one to a
+  # station's load enables, which cannot take it once routed (-66.5 ps on
+  # axi_arready[4] at global route in run top_r11). Those on a path that misses
+  # setup come out here, and the hold repair below, which inserts nothing
+  # that would break setup, puts delay where it fits.
+  set removed {}
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set slack [get_property $output slack_max]
+    if {$slack ne "" && $slack < 0} {
+      lappend removed [$inst getName]
+    }
+  }
+  utl::info FLW 1109 "[llength $removed] hold cells on paths that miss setup taken out"
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  report_corners "hold cells out"
+
   # Setup, sizing before buffering
   # Buffer removal stays off because it would take the channel repeaters.
   log_cmd repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
