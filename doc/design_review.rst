@@ -5,12 +5,13 @@ The plan was reviewed before any design work by reviewers who had no part in
 it, and each finding was shown with a failing case. R1 to R15 are the findings
 on the plan, and S1 to S6 the cases of a second review of the fixed plan that
 held. Each fix is now part of the specification, and the status column says
-where it is built. T1 to T6 are not findings. They are the reset cases that the
-requirements ask to be tested, with the behaviour that the specification gives
-for them, and they are listed here so that every case has its cover in one
-place. Runs named ``+test=...`` are runs of the top-level testbench
-(``tb/ege_tb.sv``), and a name in parentheses is the check that the run
-reports.
+where it is built. C5 is a case found on the top-level change after the RTL
+freeze, the index port's head table register. T1 to T6 are not findings. They
+are the reset cases that the requirements ask to be tested, with the behaviour
+that the specification gives for them, and they are listed here so that every
+case has its cover in one place. Runs named ``+test=...`` are runs of the
+top-level testbench (``tb/ege_tb.sv``), and a name in parentheses is the check
+that the run reports.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +236,23 @@ reports.
      - ``+test=workload`` (R4), and ``+test=reset_core`` (credits, and
        credit_start, which checks that each slice's first credit is counted
        at its edge, 8 + k)
+   * - C5
+     - ``head_table_q``'s reset value cannot be seen at the ports. After a
+       core reset the head is not valid, and the register loads the fields of
+       ``idx_data`` in the next cycle, so a wrong reset value never reaches a
+       valid head, and a wrong load shows only later as a wrong table's
+       addresses.
+     - low
+     - Induction proof (PDR) that the register equals the head's table
+       fields in every cycle with a valid head. The proof also passes with
+       the reset value at ``8'hff``, so a wrong reset value changes no valid
+       head. The testbench may not read the register, so it has no check of
+       its own and sees a wrong load only at the ports.
+     - tested
+     - ``make formal`` (``abc pdr``, failing on the patch in
+       ``tests/cases/formal_bad`` in ``make formal-test``). On that patch
+       ``+test=axi_order`` and ``+test=reset_ring`` fail on poisoned tiles
+       and the other ten runs pass
    * - T1
      - Each reset alone in mid-traffic: index traffic in flight, with a table
        write and an invalidate of one slice in their crossings.

@@ -933,7 +933,15 @@ flat timing, slow and fast corners, both    ``make flat-timing``
 modes
 four-state reset simulation (Icarus)        ``make fourstate``
 station latency per slice                   ``make latency``
+proof of the index port's head table        ``make formal``
+register
 ==========================================  ================================
+
+``make formal`` proves with SymbiYosys (``abc pdr``, unbounded) that in every
+cycle after a core reset ``head_table_q`` equals the table fields of the head
+whenever the head is valid, assuming that steering takes only a valid head.
+The testbench cannot read the register, because a bench may not reach inside
+the design, and sees a wrong table only in the addresses and tiles at the ports.
 
 ``make physical-checks`` runs the five checks from ``check-util`` to
 ``check-ir-sum``. Every check has a test target of the same name with
