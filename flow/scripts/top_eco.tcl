@@ -129,21 +129,19 @@ if {$::env(ECO_STEP) eq "repair"} {
   # branch, which needs the delay at the fast corner, and its long one to a
   # station's load enables, which cannot take it once routed (-66.5 ps on
   # axi_arready[4] at global route in run top_r11). Those on a path that misses
-  # setup come out here, and the hold repair below, which inserts nothing
-  # that would break setup, puts delay where it fits.
-  set removed {}
+  # setup become plain buffers of their Vt here, and the hold repair below,
+  # which inserts nothing that would break setup, puts delay where it fits.
+  # Removing them instead stopped the incremental router (GRT-0703).
+  set swapped 0
   foreach inst [$block getInsts] {
-    if {![string match HB* [[$inst getMaster] getName]]} continue
+    if {![regexp {^HB\dxp67_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} continue
     set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
     set slack [get_property $output slack_max]
-    if {$slack ne "" && $slack < 0} {
-      lappend removed [$inst getName]
+    if {$slack ne "" && $slack < 0 && [$inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]]} {
+      incr swapped
     }
   }
-  utl::info FLW 1109 "[llength $removed] hold cells on paths that miss setup taken out"
-  if {[llength $removed]} {
-    remove_buffers {*}$removed
-  }
+  utl::info FLW 1109 "$swapped hold cells on paths that miss setup became plain buffers"
   report_corners "hold cells out"
 
   # Setup, sizing before buffering
