@@ -5,8 +5,11 @@ The plan was reviewed before any design work by reviewers who had no part in
 it, and each finding was shown with a failing case. R1 to R15 are the findings
 on the plan, and S1 to S6 the cases of a second review of the fixed plan that
 held. Each fix is now part of the specification, and the status column says
-where it is built. C5 is a case found on the top-level change after the RTL
-freeze, the index port's head table register. T1 to T6 are not findings. They
+where it is built. C1 to C16 are the cases of a review of three changes made
+after the RTL freeze, by a reviewer who had no part in them: the top's
+stations and table registers loading through enables instead of clock gates,
+the index port's head table register, and the scan chains' way back west
+through the top's flops. Those that held are summed up in the last C row. T1 to T6 are not findings. They
 are the reset cases that the requirements ask to be tested, with the behaviour
 that the specification gives for them, and they are listed here so that every
 case has its cover in one place. Runs named ``+test=...`` are runs of the
@@ -236,6 +239,45 @@ that the run reports.
      - ``+test=workload`` (R4), and ``+test=reset_core`` (credits, and
        credit_start, which checks that each slice's first credit is counted
        at its edge, 8 + k)
+   * - C1
+     - The east block's corner holds the top's worst VSS node (1.91% against
+       the top's 2.0% in ``top_r10``). Without clock gates its 1,168 spare
+       flops of the tile stations are clocked every cycle, about 1.6 mW more
+       there (estimate), and 5% more current at that node fails the share.
+     - high
+     - Measure the top's IR drop on the rebuilt top before adopting the
+       change; if it is over, strengthen the east block's grid rather than
+       bring the gates back.
+     - open
+     - ``signoff`` ir group on ``top_r11``, ``make check-ir-sum``
+   * - C2
+     - ``tile_ready`` and ``axi_arready`` into the stations' load enables:
+       the enable now drives 146 (tile) or 54 (AR) and-or cells, and the hold
+       padding that the input already carries (an HB4xp67 on the port's net)
+       leaves the long branch short of setup.
+     - medium
+     - Delay on the short branches only. The ECO takes out hold cells on
+       paths that miss setup before its hold repair
+       (``flow/scripts/top_eco.tcl``).
+     - open
+     - setup from ``tile_ready[*]`` and ``axi_arready[*]`` at SS in the
+       route report and sign-off's slack group (``runs/top_r11.rst``)
+   * - C3
+     - The and-or cells add about 153 um2 to channel 4|5, whose stations sit
+       in the band of the slice pins at 70 to 78% density.
+     - medium
+     - Check the band's density and the channel's global-route overflow on
+       the rebuilt top.
+     - checked
+     - ``runs/top_r11.rst`` (global route by area)
+   * - C4
+     - The RTL changes in place after the freeze, so ``top_r10`` and its ECO
+       no longer match the RTL.
+     - medium
+     - A freeze line for the change in the README, and the top rebuilt from
+       synthesis.
+     - fixed
+     - README, ``top_r11``
    * - C5
      - ``head_table_q``'s reset value cannot be seen at the ports. After a
        core reset the head is not valid, and the register loads the fields of
@@ -253,6 +295,43 @@ that the run reports.
        ``tests/cases/formal_bad`` in ``make formal-test``). On that patch
        ``+test=axi_order`` and ``+test=reset_ring`` fail on poisoned tiles
        and the other ten runs pass
+   * - C6
+     - ``scan_out`` moves to the west edge, against the plan, and the
+       specification, interface and integration notes still said east.
+     - medium
+     - All three documents and the floorplan check follow the new side.
+     - fixed
+     - ``scripts/check_floorplan.tcl`` and its test, the documents
+   * - C7
+     - Each chain's way back crosses every slice: eight more reserved tracks
+       a slice, 834 of 950 over the busiest against the plan's 85%, which was
+       already exceeded.
+     - low
+     - It fits (116 tracks free).
+     - accepted
+     - the track assignment's report (``FLW-0990``), ``make check-reserved``
+   * - C8
+     - Slices 3 and 4 (and 4 and 5) now pass scan data straight from one to
+       the next; slice 4's clock pin came 31.6 ps after slice 3's, up to
+       104 ps of late capture at SS inside the slices.
+     - passes if repaired
+     - Hold repair in shift; a lockup latch per chain if more than about
+       50 ps is needed.
+     - open
+     - sign-off's shift hold at FF and flat timing's shift hold
+   * - C9 to C16
+     - Worked cases that held: data paths between the areas move within
+       10 ps, the port registers sit within about 12 ps of the mean, the
+       table registers clear as before and scan selects after the enable
+       mux, the head table register keeps every port's cycle, its new path
+       has room, the longest way back is under 1 ns in a 10 ns shift, the
+       chains keep their flops, domains and lengths, and the 22 rewired slice
+       ``scan_in`` pins are gone.
+     - passes
+     - \-
+     - see cover
+     - the clocks group, bench, four-state run, ``make formal``,
+       ``make scan-flush``, and the equiv and rtl groups on ``top_r11``
    * - T1
      - Each reset alone in mid-traffic: index traffic in flight, with a table
        write and an invalidate of one slice in their crossings.
