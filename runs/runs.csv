@@ -23,3 +23,5 @@ top_r9,ege_top,west block 49.68 um; die 881.712 x 182.25 um with the core a row 
 top_r9b,ege_top,as top_r9 with HB delay cells in hold repair (7113 HB4xp67); global route 10 rounds; detailed route 6 passes after two memory kills in the guide-tiles pass; GDS merged with slice_r5 (routed timing; slow corner; partial sign-off),-98.7,-6888.8,-17.7,8180,95,,,top_route.rst
 top_r10,ege_top,top_r9b with slice supply pins in pieces and the denser grid (M5 2.7 / M7 5.4 / M8 6.12 / M9 10 um); r9b tree; global route 10 rounds; detailed route 6 passes (routed timing; slow corner),-111.2,-8048.0,-10.4,12642,161,,,top_route.rst
 top_r10e,ege_top,ECO on top_r10: repair_design; 6 crossing drivers to BUFx8; setup sizing; hold with HB cells (982 cells changed); every signal wire removed and the top routed again (6 passes); partial sign-off (routed timing; slow corner),-24.8,-266.9,17.2,,238,,,top_route.rst
+top_r11,ege_top,RTL 1d1672e (no top clock gates; head table register); scan chains back west; port cells at the pins; tracks at port heights; M6 capacity by gcell row over the slices; tap delays re-derived; detailed route 6 passes; whole sign-off (routed timing; slow corner),-96.3,-45727.2,18.9,9037,1308,,,top_r11.rst
+top_r11e,ege_top,ECO on top_r11: hold cells on setup-failing paths to BUFx2; setup and hold repair (772 cells changed); 1460 nets rerouted with the others kept (6 passes); no sign-off (routed timing; slow corner),-112.3,-20691.6,34.8,,1849,,,top_r11.rst
