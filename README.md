@@ -27,12 +27,14 @@ spread the top's port registers 79.0 ps (44.4 ps allowed). The head's table
 fields also got a register of their own, because the table read into the
 resolve stage missed setup by 24.8 ps at SS. No port's cycle timing changed,
 and the slice's RTL is as frozen. The slice is signed off: its whole sign-off
-run on `slice_r5` ends in SIGNOFF PASS, with +4.6 ps of setup, +3.7 ps of
-hold, 0.82% of drop and 31.9 ps of clock slew at typical. The top of record
+run on `slice_r5` ends in SIGNOFF PASS (29 groups, run again at commit
+`6d46165`, since both levels list the top-level RTL files), with +4.6 ps of
+setup, +3.7 ps of hold, 0.82% of drop and 31.9 ps of clock slew at typical. The top of record
 is `top_r11`, the first top built from the changed RTL, routed with 1,308
 detailed-route violations left and merged with `slice_r5`
 (`runs/top_r11.rst`). Its whole sign-off run (`--record`, commit `2f9d377`)
-passes 19 groups, and three more (equiv, rtl and clocks) now pass but for
+passes 19 groups; levels failed only because the slice's report then
+predated the RTL change; and three more (equiv, rtl and clocks) now pass but for
 their pending rows, which are removed: the slices' `scan_in` pins are
 connected as in the RTL, every port register is within the 44.4 ps window
 and no clock pin is over the slew limit. Open, each with its row in
@@ -58,6 +60,9 @@ and no clock pin is over the slew limit. Open, each with its row in
   cells crowd that edge.
 - The top's registers in channels 3|4 and 4|5 come 40 to 60 ps after the
   middle of the slices' registers beside them (30 ps wanted).
+- Flat timing, with the coupling between the levels now extracted: -99.8 ps
+  of setup at SS and -3.3 ps of hold at FF on three endpoints
+  (`runs/flat_coupling.rst` for the method).
 - One mutant survives in the mutants group: an inverted clock at the clock
   gate of one slice's row-queue entry. By reasoning, not by proof, no port
   can show it, since an entry is never read in the cycle it is written.
@@ -87,7 +92,7 @@ mutant figures are those of CI and of the whole sign-off runs.
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
 | Reserved M6 tracks | empty in the routed slice, supplies included | 0 of 8,890 M6 shapes too close | `make check-reserved` (`slice_r5`) |
 | Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.83% VDD and 2.07% VSS (top share missed on VSS); sums 2.65% and 2.87% | `slice_r5` sign-off, `top_r11` whole sign-off, `make check-ir-sum` |
-| Flat timing, both modes | met with extracted parasitics | -107.0 ps setup at SS, -27.0 ps (SS) and -22.6 ps (FF) hold; across the slice boundaries -52.6 ps setup and -22.6 ps hold | `make flat-timing` on `top_r10` with `slice_r5` |
+| Flat timing, both modes | met with extracted parasitics | -99.8 ps setup at SS in func, -3.3 ps hold at FF in both modes, shift setup and SS hold met, with the coupling between the levels on the reserved M6 tracks (`top_r10`, uncoupled: -107.0, -27.0 and -22.6 ps) | `make flat-timing` on `top_r11` with `slice_r5` |
 | Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r11`) |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (the initial-credit mutant is now caught; the survivor is a clock inversion inside a slice) | `signoff --only mutants`, `top_r11` whole sign-off |
