@@ -249,7 +249,8 @@ that the run reports.
        change; if it is over, strengthen the east block's grid rather than
        bring the gates back.
      - open
-     - ``signoff`` ir group on ``top_r11``, ``make check-ir-sum``
+     - ``signoff`` ir group on ``top_r11``: VSS 2.07% at the west edge (not
+       the east block), VDD 1.83%; ``make check-ir-sum`` 2.65% and 2.87%
    * - C2
      - ``tile_ready`` and ``axi_arready`` into the stations' load enables:
        the enable now drives 146 (tile) or 54 (AR) and-or cells, and the hold
@@ -261,7 +262,9 @@ that the run reports.
        (``flow/scripts/top_eco.tcl``).
      - open
      - setup from ``tile_ready[*]`` and ``axi_arready[*]`` at SS in the
-       route report and sign-off's slack group (``runs/top_r11.rst``)
+       route report and sign-off's slack group (``runs/top_r11.rst``: the
+       ECO's repair reached -16.4 ps, and its hold repair then put HB4xp67
+       cells back on the branch)
    * - C3
      - The and-or cells add about 153 um2 to channel 4|5, whose stations sit
        in the band of the slice pins at 70 to 78% density.
@@ -317,8 +320,10 @@ that the run reports.
      - passes if repaired
      - Hold repair in shift; a lockup latch per chain if more than about
        50 ps is needed.
-     - open
-     - sign-off's shift hold at FF and flat timing's shift hold
+     - checked
+     - sign-off's shift hold at FF passes on ``top_r11``; flat timing's shift
+       hold is -3.3 ps on slice 4's AR queue into ``u_ar_mid_4``, not on a
+       scan path
    * - C9 to C16
      - Worked cases that held: data paths between the areas move within
        10 ps, the port registers sit within about 12 ps of the mean, the

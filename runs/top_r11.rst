@@ -184,7 +184,8 @@ So the slices' ``scan_in`` pins are connected as the RTL connects them, the
 port registers sit within the 44.4 ps window and every clock pin is within
 the slew limit at every corner. ``levels`` failed because the slice's sign-off
 report predates the top-level RTL files that both configurations list; the
-slice was signed off again at this commit (below). The rest::
+slice's whole sign-off was run again at the same commit (SIGNOFF PASS, 29
+groups), after which ``--only levels`` passes on the top. The rest::
 
     ir           VSS 2.07% (at most 2.0%), at clkbuf_leaf_82_clk_tap_0_out on
                  the west edge (0.97, 126.63); VDD 1.83%

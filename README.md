@@ -28,13 +28,14 @@ fields also got a register of their own, because the table read into the
 resolve stage missed setup by 24.8 ps at SS. No port's cycle timing changed,
 and the slice's RTL is as frozen. The slice is signed off: its whole sign-off
 run on `slice_r5` ends in SIGNOFF PASS (29 groups, run again at commit
-`6d46165`, since both levels list the top-level RTL files), with +4.6 ps of
+`2f9d377`, since both levels list the top-level RTL files), with +4.6 ps of
 setup, +3.7 ps of hold, 0.82% of drop and 31.9 ps of clock slew at typical. The top of record
 is `top_r11`, the first top built from the changed RTL, routed with 1,308
 detailed-route violations left and merged with `slice_r5`
 (`runs/top_r11.rst`). Its whole sign-off run (`--record`, commit `2f9d377`)
 passes 19 groups; levels failed only because the slice's report then
-predated the RTL change; and three more (equiv, rtl and clocks) now pass but for
+predated the RTL change, and passes since the slice's run again (`--only
+levels`); and three more (equiv, rtl and clocks) now pass but for
 their pending rows, which are removed: the slices' `scan_in` pins are
 connected as in the RTL, every port register is within the 44.4 ps window
 and no clock pin is over the slew limit. Open, each with its row in
