@@ -21,11 +21,16 @@ ci:
 # Both levels from the RTL to GDS, the sign-off command in full at both
 # levels, and the project's own checks. It runs outside CI, for some hours.
 # The top is made in a make of its own, after the slice's views, so that its
-# stages see their content.
-SIGNOFF_STEPS := slice-final slice-views top-final views views-check signoff-slice signoff-top physical-checks \
-  scan-flush flat-timing fourstate latency formal
+# stages see their content. Steps start when the steps after their colon have
+# ended: the slice's sign-off runs beside the top's flow, and the views, the
+# scan flush and flat timing beside the top's sign-off. The top's sign-off
+# waits for the slice's, whose report its levels check reads, and the
+# physical checks for both (the IR sum).
+SIGNOFF_STEPS := slice-final slice-views:slice-final top-final:slice-views views:top-final views-check:views \
+  signoff-slice:slice-views signoff-top:top-final,signoff-slice physical-checks:signoff-top \
+  scan-flush:top-final flat-timing:top-final fourstate latency formal
 signoff:
-	STEP_LOGS=build/signoff/steps STEP_NAME=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
+	STEP_PARALLEL=1 STEP_LOGS=build/signoff/steps STEP_NAME=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 signoff-slice:
 	signoff run signoff/ege_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/ege_slice

@@ -8,7 +8,7 @@ TOP_CTS := $(call stamp,ege_top,cts,flow/ege_top/config.mk constraints/ege_top.s
   $(addprefix flow/scripts/,top_cts_pre.tcl top_clock_spine.tcl top_cts_post.tcl top_areas.tcl),$(TOP_PLACE))
 TOP_GRT := $(call stamp,ege_top,grt,flow/ege_top/config.mk \
   $(addprefix flow/scripts/,top_global_route.tcl top_grt_pre.tcl top_grt_post.tcl top_areas.tcl),$(TOP_CTS))
-TOP_ROUTE := $(call stamp,ege_top,route,flow/ege_top/config.mk,$(TOP_GRT))
+TOP_ROUTE := $(call stamp,ege_top,route,flow/ege_top/config.mk flow/scripts/top_drt_pre.tcl flow/scripts/top_drt_post.tcl,$(TOP_GRT))
 TOP_FINAL := $(call stamp,ege_top,final,flow/ege_top/config.mk flow/scripts/top_final_report_pre.tcl \
   $(FLOW_BUILD)/ege_slice/results/6_final.gds,$(TOP_ROUTE))
 
@@ -34,9 +34,12 @@ $(TOP_GRT): $(TOP_CTS)
 	$(call orfs,ege_top) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	mkdir -p $(@D) && touch $@
 
+# Detailed routing at a pinned thread count of its own: 88 minutes and
+# 26.7 GB at the peak with 12 threads on run top_r11.
+TOP_ROUTE_CORES ?= 12
 $(TOP_ROUTE): $(TOP_GRT)
 	rm -f $(FLOW_BUILD)/ege_top/stamps/route.*
-	$(call orfs,ege_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,ege_top) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(@D) && touch $@
 
 # The GDS merges the slice's own GDS, so it follows that file's content.
@@ -71,7 +74,7 @@ $(TOP_ROUTE_REPORT): $(TOP_FINAL)
 # sign-off run has been made on its result.
 TOP_ECO_DIR := $(FLOW_BUILD)/ege_top_eco
 TOP_ECO := $(call stamp,ege_top,eco,flow/ege_top/config.mk constraints/ege_top.sdc \
-  $(addprefix flow/scripts/,top_eco.tcl top_areas.tcl top_back_report.tcl),$(TOP_FINAL))
+  $(addprefix flow/scripts/,top_eco.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl),$(TOP_FINAL))
 
 define orfs_eco
 mkdir -p $(TOP_ECO_DIR) && cd $(TOP_ECO_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \

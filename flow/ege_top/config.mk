@@ -80,6 +80,12 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_settle.tcl
 # Height of a crossing signal's reserved track: its port's (ports) or the mean
 # of all its ends (ends, run top_r10 and before)
 export TRACK_HEIGHT ?= ports
+# Input port cells (top_port_cells.tcl): first chain this far from the die
+# edge (um), cells of a chain this many sites apart, and this many sites free
+# between chains in a row
+export PORT_CELL_INSET = 0.864
+export PORT_CELL_STEP = 2
+export PORT_CELL_GAP = 12
 
 # A station output that drives a slice pin one channel away ends up just over
 # the slew limit after legalization, so repair aims 20% below the limits.
@@ -91,6 +97,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_RESULTS)/ege_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_RESULTS)/ege_slice_fast.lib
 export SETUP_SLACK_MARGIN = 10
+# The repair after the tree (top_cts_post.tcl) works to 40 ps of setup
+# margin. On run top_r11 the head table's select path read +13.0 ps there
+# (placement parasitics) and -96.3 ps routed: its BUFx2 tree of fanout 10
+# across the west block took 904 ps against 790 estimated. At 10 ps of margin
+# the repair left it alone. The floorplan's sizing keeps SETUP_SLACK_MARGIN.
+export TREE_SETUP_MARGIN = 40
 export HOLD_SLACK_MARGIN = 15
 
 # clock tree
@@ -103,7 +115,14 @@ export HOLD_SLACK_MARGIN = 15
 # top_r11 with the counts of top_r10 (3, 5 and 4 in areas 4, 5 and 8),
 # channel 3|4 came 48 ps early and channel 4|5 and the east block 35 ps and
 # 32 ps late against the mean at SS, one delay buffer being about 26 ps.
-export TAP_DELAYS = 0 0 4 5 5 4 8 3
+#
+# The registers of channels 3|4 and 4|5 then came 60 to 90 ps after the
+# middle of the registers of the slices beside them (slices 3 to 5 at 739 to
+# 763 ps, the channels' registers at 820 to 839 ps, slow corner, run
+# top_r11), so each channel has three delay buffers fewer. The channels hold
+# no port register, and their crossings to the west and east blocks have
+# several hundred ps to spare.
+export TAP_DELAYS = 0 0 4 2 5 1 8 3
 export GATE_DELAYS =
 export SLICE_HOP_TRIMS =
 export TOP_SDC = $(SDC_FILE)
@@ -131,6 +150,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_post.tcl
+# the slices' M6 supply straps as the top's own obstructions while the
+# detailed router runs
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_drt_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_drt_post.tcl
 
 # GDS and final report
 export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds

@@ -12,7 +12,7 @@ report_worst_slack -min
 # Setup and hold at both corners. Repair buffers join their area's region
 # before legalization, and buffer removal would take the channel repeaters.
 source [file join [file dirname [info script]] top_areas.tcl]
-repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_SLACK_MARGIN) \
+repair_timing -setup -skip_buffer_removal -setup_margin $::env(TREE_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT)
 # Hold repair may use the platform's delay cells, which its list of cells
 # not to use bars with the other weak cells. At the fast corner the west
@@ -21,10 +21,21 @@ repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_SLACK_MARGI
 # branches), so each AXI data input needed about seven BUFx2 there: 12,432
 # hold buffers in all, which packed the first 10 um beside the west pins to
 # 86 to 100% (run top_r9).
+#
+# The nets from the input ports to their buffers are held out of hold
+# repair. On such a net a delay cell delays every branch of the input: in run
+# top_r11 an HB4xp67 (112 ps at SS) on axi_arready[4] itself, put there for a
+# short branch that needed about 60 ps at the fast corner, took the long
+# branch into the AR station's load enables to -66.5 ps of setup. Behind the
+# buffer the repair can give the delay to the loads that need it.
 set hold_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+set port_nets [get_nets -quiet -of_objects [all_inputs -no_clocks]]
+set_dont_touch $port_nets
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $hold_cells
+unset_dont_touch $port_nets
+utl::info FLW 1111 "[llength $port_nets] input port nets held out of hold repair"
 settle_cells
 detailed_placement
 check_placement -verbose

@@ -154,9 +154,13 @@ if {$::env(ECO_STEP) eq "repair"} {
   report_corners "setup"
 
   # Hold with the platform's delay cells, as after the tree
+  # held off the input ports' own nets, as after the tree (top_cts_post.tcl)
   set hold_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  set port_nets [get_nets -quiet -of_objects [all_inputs -no_clocks]]
+  set_dont_touch $port_nets
   unset_dont_use $hold_cells
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  unset_dont_touch $port_nets
   report_corners "hold"
 
   # The hold repair leaves a few endpoints in every round (RSZ-0064). Each
@@ -346,9 +350,12 @@ if {$::env(ECO_STEP) eq "route"} {
     }
   }
 
+  # the slices' supply straps held as obstructions, as in the flow's route
+  source [file join [file dirname [info script]] top_drt_pre.tcl]
   log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  source [file join [file dirname [info script]] top_drt_post.tcl]
 
   # Kept wires back
   foreach {net wire} $held {

@@ -74,8 +74,12 @@ foreach inst [$block getInsts] {
   break
 }
 # A region's adjustment applies to the capacity that the layer's adjustment
-# left, so M6 takes its share region by region: the platform's in the top's
-# own areas, and the reserved tracks over the slices.
+# left, so M6 takes its share region by region: the platform's in the west
+# and east blocks, 0.60 in the channels, and the reserved tracks over the
+# slices. With the platform's 0.25 in the channels as well (run top_r11), the
+# router put more wires on M6 there, beside the repeaters' pins, the grid's
+# M6 straps and their vias, and the detailed router's first pass found twice
+# the shorts and cut spacing of run top_r10 (0.60 everywhere).
 set_global_routing_layer_adjustment M6 0
 set spans {}
 foreach inst [$block getInsts] {
@@ -85,11 +89,13 @@ foreach inst [$block getInsts] {
 }
 set die [$block getDieArea]
 set west [$die xMin]
-foreach span [concat [lsort -integer -index 0 $spans] [list [list [$die xMax] [$die xMax]]]] {
-  lassign $span east next
+set spans [concat [lsort -integer -index 0 $spans] [list [list [$die xMax] [$die xMax]]]]
+for {set area 0} {$area < [llength $spans]} {incr area} {
+  lassign [lindex $spans $area] east next
+  set share [expr {$area == 0 || $area == [llength $spans] - 1 ? 0.25 : 0.60}]
   if {$east > $west} {
     set_global_routing_region_adjustment [list [ord::dbu_to_microns $west] [ord::dbu_to_microns [$die yMin]] \
-      [ord::dbu_to_microns $east] [ord::dbu_to_microns [$die yMax]]] -layer M6 -adjustment 0.25
+      [ord::dbu_to_microns $east] [ord::dbu_to_microns [$die yMax]]] -layer M6 -adjustment $share
   }
   set west $next
 }

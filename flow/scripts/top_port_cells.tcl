@@ -6,6 +6,13 @@
 # (through one gate at most, the reset gating of an input stage) beside it,
 # both fixed before global placement, so that the wire that the port budget
 # covers stays short and the register's full cycle takes the long way.
+#
+# Packed from the die edge inward, the chains filled the first 5 um beside
+# the 1,786 west pins wholly, and 873 of the 1,308 violations that detailed
+# routing left lay there, in pin access on M3 to M5 (run top_r11). Each
+# chain now starts PORT_CELL_INSET um in from the edge, its cells stand
+# PORT_CELL_STEP sites apart, and PORT_CELL_GAP sites stay free between
+# chains in a row, so that the band is wider and about half full.
 
 proc port_cells_place {} {
   set block [ord::get_db_block]
@@ -29,7 +36,12 @@ proc port_cells_place {} {
     lappend taken($row) [list [$box xMin] [$box xMax]]
   }
 
+  set inset [expr {round($::env(PORT_CELL_INSET) * $dbu / $site_width) * $site_width}]
+  set step_sites $::env(PORT_CELL_STEP)
+  set gap [expr {$::env(PORT_CELL_GAP) * $site_width}]
   set areas [strip_areas]
+  set band_west 0
+  set band_east 0
   set placed 0
   set alone 0
   foreach bterm [$block getBTerms] {
@@ -72,7 +84,7 @@ proc port_cells_place {} {
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set west [expr {[$pin xMin] <= [$die xMin]}]
     lassign [lindex $areas [expr {$west ? 0 : [llength $areas] - 1}]] low high
-    set width 0
+    set width [expr {([llength $chain] - 1) * $step_sites * $site_width}]
     foreach inst $chain {
       incr width [[$inst getMaster] getWidth]
     }
@@ -81,16 +93,21 @@ proc port_cells_place {} {
     for {set step 0} {$step < 40 && !$done} {incr step} {
       foreach row [lsort -unique [list [expr {$home + $step}] [expr {$home - $step}]]] {
         if {$row < 0 || $row >= [llength $rows]} continue
-        set want [expr {$west ? $low : $high - $width}]
-        set x [free_slot [expr {[info exists taken($row)] ? $taken($row) : {}}] $low $high $want $width $site_width]
+        set want [expr {$west ? $low + $inset : $high - $inset - $width}]
+        set x [free_slot [expr {[info exists taken($row)] ? $taken($row) : {}}] \
+          [expr {$low + $inset}] [expr {$high - $inset}] $want $width $site_width]
         if {$x eq ""} continue
+        lappend taken($row) [list [expr {$x - $gap}] [expr {$x + $width + $gap}]]
+        if {$west} {
+          set band_west [expr {max($band_west, $x + $width - $low)}]
+        } else {
+          set band_east [expr {max($band_east, $high - $x)}]
+        }
         foreach inst [expr {$west ? $chain : [lreverse $chain]}] {
           $inst setOrient [lindex $rows $row 1]
           $inst setLocation $x [lindex $rows $row 0]
           $inst setPlacementStatus FIRM
-          set step_width [[$inst getMaster] getWidth]
-          lappend taken($row) [list $x [expr {$x + $step_width}]]
-          incr x $step_width
+          incr x [expr {[[$inst getMaster] getWidth] + $step_sites * $site_width}]
         }
         incr placed [llength $chain]
         set done 1
@@ -102,4 +119,6 @@ proc port_cells_place {} {
     }
   }
   utl::info FLW 969 "$placed input buffers and first-stage cells fixed at their pins, $alone buffers without a register behind them"
+  utl::info FLW 1110 [format "port cell bands %.3f um (west) and %.3f um (east) from the die edge" \
+    [ord::dbu_to_microns $band_west] [ord::dbu_to_microns $band_east]]
 }
