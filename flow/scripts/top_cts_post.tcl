@@ -29,12 +29,20 @@ repair_timing -setup -skip_buffer_removal -setup_margin $::env(TREE_SETUP_MARGIN
 # branch into the AR station's load enables to -66.5 ps of setup. Behind the
 # buffer the repair can give the delay to the loads that need it.
 set hold_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-set port_nets [get_nets -quiet -of_objects [all_inputs -no_clocks]]
-set_dont_touch $port_nets
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $hold_cells
-unset_dont_touch $port_nets
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 utl::info FLW 1111 "[llength $port_nets] input port nets held out of hold repair"
 settle_cells
 detailed_placement
