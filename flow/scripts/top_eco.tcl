@@ -154,9 +154,21 @@ if {$::env(ECO_STEP) eq "repair"} {
   report_corners "setup"
 
   # Hold with the platform's delay cells, as after the tree
+  # held off the input ports' own nets, as after the tree (top_cts_post.tcl)
   set hold_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  set port_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend port_nets $net
+    }
+  }
   unset_dont_use $hold_cells
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
   report_corners "hold"
 
   # The hold repair leaves a few endpoints in every round (RSZ-0064). Each
