@@ -28,3 +28,35 @@ formal-test:
 	$(call sby_prove,$(FORMAL_BAD),$(FORMAL_BAD)/run) || test $$? -eq 2
 	grep -q '^FAIL' $(FORMAL_BAD)/run/status
 	grep 'failed assertion head_table_check' $(FORMAL_BAD)/run.log
+
+# Row queue against its copy with entry 2's clock gate on an inverted clock
+# (SymbiYosys, k-induction on z3), and a cover that entry 2 is written and read.
+ROWQ_DIR ?= build/formal_rowq
+
+.PHONY: formal-rowq formal-rowq-test
+
+# sby_rowq TASK
+define sby_rowq
+	cd formal/rowq_gate && sby -f -d $(abspath $(ROWQ_DIR))/$(1) rowq_gate.sby $(1) > $(abspath $(ROWQ_DIR))/$(1).log 2>&1
+endef
+
+formal-rowq:
+	mkdir -p $(ROWQ_DIR)
+	$(call sby_rowq,mutant) || { tail -5 $(ROWQ_DIR)/mutant.log; echo "FORMAL FAIL: rowq_gate mutant"; exit 1; }
+	grep -q '^PASS' $(ROWQ_DIR)/mutant/status
+	grep -q 'successful proof by k-induction' $(ROWQ_DIR)/mutant.log
+	$(call sby_rowq,reach) || { tail -5 $(ROWQ_DIR)/reach.log; echo "FORMAL FAIL: rowq_gate reach"; exit 1; }
+	grep -q '^PASS' $(ROWQ_DIR)/reach/status
+	echo "FORMAL PASS: rowq_gate"
+
+# Both runs must end in a counterexample at a queue output: an inverted enable
+# at the same gate, and the inverted clock with scan_en free, which holds every
+# gate open so that an entry is written in the cycle that it is read.
+formal-rowq-test:
+	mkdir -p $(ROWQ_DIR)
+	$(call sby_rowq,enable) || test $$? -eq 2
+	grep -q '^FAIL' $(ROWQ_DIR)/enable/status
+	grep -E 'failed assertion rowq_gate_miter\.(in_ready|dq_[a-z]+)_equal' $(ROWQ_DIR)/enable.log
+	$(call sby_rowq,scan) || test $$? -eq 2
+	grep -q '^FAIL' $(ROWQ_DIR)/scan/status
+	grep -E 'failed assertion rowq_gate_miter\.(in_ready|dq_[a-z]+)_equal' $(ROWQ_DIR)/scan.log
