@@ -14,7 +14,8 @@ are the reset cases that the requirements ask to be tested, with the behaviour
 that the specification gives for them, and they are listed here so that every
 case has its cover in one place. Runs named ``+test=...`` are runs of the
 top-level testbench (``tb/ege_tb.sv``), and a name in parentheses is the check
-that the run reports.
+that the run reports. M1 is the mutant that no testbench run catches, with the
+proof that stands in for a test.
 
 .. list-table::
    :header-rows: 1
@@ -394,3 +395,30 @@ that the run reports.
      - ``+test=reset_core`` (credit_start), two patterns of beats that
        between them make every slice's first credit the last one that some
        beat waits for
+   * - M1
+     - Mutant 23 of the top's mutants group inverts ``clk`` at the CLK pin of
+       the clock gate of entry 2 in slice 0's row queue
+       (``u_rowq.u_queue.g_entry[2]``). The gate's latch then opens while
+       ``clk`` is high, and the entry loads on the falling edge, half a cycle
+       early. Every bench run passes on it.
+     - low
+     - None in the design. The entry loads the same value as before, and it
+       is never read at the edge that ends the cycle in which it is written,
+       because the queue writes to its store only when it is not full and
+       reads from it only when it is not empty. Every input of the row queue
+       comes from a register on ``clk``, and its ready is also gated by the
+       core reset. The mutant shows only with ``scan_en`` high, which holds
+       every gate open so that an entry is written in the cycle it is read.
+       In that mode the scan flops take their scan inputs, so no testbench
+       run can use it.
+     - proved
+     - ``make formal-rowq``: ``ege_rowq`` against a copy with the mutation,
+       its outputs compared at every step in both phases of ``clk``, with any
+       input values from registers on ``clk``, the core reset through its
+       synchronizer from any start state, and ``scan_en`` low. The
+       k-induction proof (``smtbmc z3``, depth 12) passes in about 15 s, and
+       a cover shows entry 2 written and then read. ``make formal-rowq-test``
+       fails at the queue's outputs on the gate's enable inverted, and on the
+       mutation with ``scan_en`` free. The proof's ICG model is written from
+       the cell's function (a latch open while CLK is low, and GCLK as CLK
+       and the latch), as in simulation.

@@ -64,9 +64,15 @@ and no clock pin is over the slew limit. Open, each with its row in
 - Flat timing, with the coupling between the levels now extracted: -99.8 ps
   of setup at SS and -3.3 ps of hold at FF on three endpoints
   (`runs/flat_coupling.rst` for the method).
-- One mutant survives in the mutants group: an inverted clock at the clock
-  gate of one slice's row-queue entry. By reasoning, not by proof, no port
-  can show it, since an entry is never read in the cycle it is written.
+- One mutant survives the top's mutants group: `clk` inverted at the clock
+  gate of entry 2 of slice 0's row queue, which then loads half a cycle
+  early. `make formal-rowq` proves by k-induction that the row queue's
+  outputs do not change with it while `scan_en` is low, with its inputs from
+  registers on `clk` as in the slice. It shows only with `scan_en` high
+  (`make formal-rowq-test`), when the scan flops shift, so no bench run can
+  catch it (design review M1). The slice's own run leaves four survivors in
+  the directory cache's replacement logic (`rtl/ege_lookup_tags.sv`), still
+  without a better test.
 
 Release 1.0 has not been declared: no whole `make signoff` from a clean
 checkout has been run on this design yet.
