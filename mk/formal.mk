@@ -40,8 +40,19 @@ define sby_rowq
 	cd formal/rowq_gate && sby -f -d $(abspath $(ROWQ_DIR))/$(1) rowq_gate.sby $(1) > $(abspath $(ROWQ_DIR))/$(1).log 2>&1
 endef
 
+# The miter stands for the slice only if every input of the row queue comes from
+# a register on clk or from the core reset synchronizer.
+SLICE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ege_slice.json'))['files']))")
+
+# rowq_slice ROOT,JSON
+define rowq_slice
+	yosys -q -l $(2:.json=.log) -p "read_verilog -sv -lib formal/rowq_gate/icg_cell.sv sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv; read_slang --top ege_slice $(addprefix $(1)/,$(SLICE_RTL)); proc; flatten; opt_clean; write_json $(2)"
+endef
+
 formal-rowq:
 	mkdir -p $(ROWQ_DIR)
+	$(call rowq_slice,.,$(ROWQ_DIR)/slice.json)
+	python3 formal/rowq_gate/rowq_inputs.py $(ROWQ_DIR)/slice.json
 	$(call sby_rowq,mutant) || { tail -5 $(ROWQ_DIR)/mutant.log; echo "FORMAL FAIL: rowq_gate mutant"; exit 1; }
 	grep -q '^PASS' $(ROWQ_DIR)/mutant/status
 	grep -q 'successful proof by k-induction' $(ROWQ_DIR)/mutant.log
@@ -49,11 +60,18 @@ formal-rowq:
 	grep -q '^PASS' $(ROWQ_DIR)/reach/status
 	echo "FORMAL PASS: rowq_gate"
 
-# Both runs must end in a counterexample at a queue output: an inverted enable
-# at the same gate, and the inverted clock with scan_en free, which holds every
-# gate open so that an entry is written in the cycle that it is read.
+# The input check must fail on a decompressor whose ready follows tile_ready, and
+# both proof runs must end in a counterexample at a queue output: an inverted
+# enable at the same gate, and the inverted clock with scan_en free, which holds
+# every gate open so that an entry is written in the cycle that it is read.
 formal-rowq-test:
-	mkdir -p $(ROWQ_DIR)
+	rm -rf $(ROWQ_DIR)/bad
+	mkdir -p $(ROWQ_DIR)/bad
+	cp -r rtl $(ROWQ_DIR)/bad/rtl
+	patch -p1 -d $(ROWQ_DIR)/bad < tests/cases/formal_bad/decomp_ready_tile_ready.patch
+	$(call rowq_slice,$(ROWQ_DIR)/bad,$(ROWQ_DIR)/bad/slice.json)
+	python3 formal/rowq_gate/rowq_inputs.py $(ROWQ_DIR)/bad/slice.json > $(ROWQ_DIR)/bad/inputs.log || test $$? -eq 1
+	grep 'ROWQ INPUTS FAIL: slice input tile_ready' $(ROWQ_DIR)/bad/inputs.log
 	$(call sby_rowq,enable) || test $$? -eq 2
 	grep -q '^FAIL' $(ROWQ_DIR)/enable/status
 	grep -E 'failed assertion rowq_gate_miter\.(in_ready|dq_[a-z]+)_equal' $(ROWQ_DIR)/enable.log
