@@ -417,8 +417,12 @@ proof that stands in for a test.
        input values from registers on ``clk``, the core reset through its
        synchronizer from any start state, and ``scan_en`` low. The
        k-induction proof (``smtbmc z3``, depth 12) passes in about 15 s, and
-       a cover shows entry 2 written and then read. ``make formal-rowq-test``
-       fails at the queue's outputs on the gate's enable inverted, and on the
+       a cover shows entry 2 written and then read. The same target walks
+       back from the queue's inputs in the flattened slice and finds 16
+       registers on ``clk`` (one of them the core reset synchronizer) and no
+       slice input. ``make formal-rowq-test`` fails the walk on a
+       decompressor whose ready follows ``tile_ready``, and fails the proof
+       at the queue's outputs on the gate's enable inverted and on the
        mutation with ``scan_en`` free. The proof's ICG model is written from
        the cell's function (a latch open while CLK is low, and GCLK as CLK
        and the latch), as in simulation.

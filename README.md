@@ -67,12 +67,12 @@ and no clock pin is over the slew limit. Open, each with its row in
 - One mutant survives the top's mutants group: `clk` inverted at the clock
   gate of entry 2 of slice 0's row queue, which then loads half a cycle
   early. `make formal-rowq` proves by k-induction that the row queue's
-  outputs do not change with it while `scan_en` is low, with its inputs from
-  registers on `clk` as in the slice. It shows only with `scan_en` high
-  (`make formal-rowq-test`), when the scan flops shift, so no bench run can
-  catch it (design review M1). The slice's own run leaves four survivors in
-  the directory cache's replacement logic (`rtl/ege_lookup_tags.sv`), still
-  without a better test.
+  outputs do not change with it while `scan_en` is low and its inputs come
+  from registers on `clk`, and checks that the slice drives them so. It
+  shows only with `scan_en` high (`make formal-rowq-test`), when the scan
+  flops shift, so no bench run can catch it (design review M1). The slice's
+  own run leaves four survivors in the directory cache's replacement logic
+  (`rtl/ege_lookup_tags.sv`), still without a better test.
 
 Release 1.0 has not been declared: no whole `make signoff` from a clean
 checkout has been run on this design yet.
