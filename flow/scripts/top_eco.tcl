@@ -124,24 +124,39 @@ if {$::env(ECO_STEP) eq "repair"} {
   report_corners "crossing drivers"
 
   # Hold cells on paths that miss setup
-  # Hold repair after the tree put delay cells where the placement's estimates
-  # left setup room, some on an input's own net, ahead of both its short
-  # branch, which needs the delay at the fast corner, and its long one to a
-  # station's load enables, which cannot take it once routed (-66.5 ps on
-  # axi_arready[4] at global route in run top_r11). Those on a path that misses
-  # setup become plain buffers of their Vt here, and the hold repair below,
-  # which inserts nothing that would break setup, puts delay where it fits.
-  # Removing them instead stopped the incremental router (GRT-0703).
-  set swapped 0
+  # Hold repair after the tree puts delay cells where the placement's
+  # estimates left setup room, and the routed paths then miss setup through
+  # them (three HB4xp67 on axi_rdata[612] into u_r_west_4, 385 ps at SS, run
+  # top_r12 at global route). Each delay cell on a path that misses setup
+  # steps down through the smaller delay cells to a plain buffer of its Vt
+  # for as long as its pin keeps 5 ps of hold slack at every corner (or
+  # what it had, if less), the margin that flat timing takes from hold
+  # inside a block. Turning
+  # them all into buffers (run top_r11e) broke hold, and the hold repair put
+  # the largest cells back.
+  set ladder {HB4xp67 HB3xp67 HB2xp67 BUFx2}
+  set stepped 0
+  set cells 0
   foreach inst [$block getInsts] {
-    if {![regexp {^HB\dxp67_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} continue
+    if {![regexp {^(HB\dxp67)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} continue
     set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
     set slack [get_property $output slack_max]
-    if {$slack ne "" && $slack < 0 && [$inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]]} {
-      incr swapped
+    if {$slack eq "" || $slack >= 0} continue
+    set floor [expr {min(5.0, [get_property $output slack_min])}]
+    set moved 0
+    foreach smaller [lrange $ladder [expr {[lsearch $ladder $size] + 1}] end] {
+      set previous [$inst getMaster]
+      if {![$inst swapMaster [[ord::get_db] findMaster ${smaller}_ASAP7_75t_$flavour]]} break
+      if {[get_property $output slack_min] < $floor} {
+        $inst swapMaster $previous
+        break
+      }
+      incr stepped
+      set moved 1
     }
+    incr cells $moved
   }
-  utl::info FLW 1109 "$swapped hold cells on paths that miss setup became plain buffers"
+  utl::info FLW 1109 "$cells hold cells on paths that miss setup made smaller ($stepped steps)"
   report_corners "hold cells out"
 
   # Setup, sizing before buffering
