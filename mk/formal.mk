@@ -1,4 +1,5 @@
-# Formal proof of the index port's head table register (SymbiYosys, abc pdr)
+# Formal proofs: the index port's head table register (SymbiYosys, abc pdr)
+# and the row queue with the top's surviving mutant (formal-rowq)
 
 .PHONY: formal formal-test
 
@@ -11,7 +12,7 @@ define sby_prove
 	cd $(1)/formal/head_table && sby -f -d $(abspath $(2)) head_table.sby > $(abspath $(2)).log 2>&1
 endef
 
-formal:
+formal: formal-rowq
 	mkdir -p $(FORMAL_DIR)
 	$(call sby_prove,.,$(FORMAL_DIR)/head_table) || { tail -5 $(abspath $(FORMAL_DIR))/head_table.log; echo "FORMAL FAIL: head_table"; exit 1; }
 	grep -q '^PASS' $(FORMAL_DIR)/head_table/status
@@ -19,7 +20,7 @@ formal:
 
 # The proof must fail, with a counterexample and not an error, on an index port
 # whose head table register loads the stale port register after a take.
-formal-test:
+formal-test: formal-rowq-test
 	rm -rf $(FORMAL_BAD)
 	mkdir -p $(FORMAL_BAD)/formal
 	cp -r rtl $(FORMAL_BAD)/rtl
