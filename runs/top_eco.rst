@@ -166,3 +166,36 @@ What was not checked
   with 19 GB still available from the page cache, and the route was left to
   run.
 - The shift fix was checked at FF on ``top_r10e`` only.
+
+Delay cells stepped down by hold slack (``top_r11x``)
+-----------------------------------------------------
+
+On ``top_r11e`` the hold repair put HB4xp67 cells back on the paths whose
+delay cells the ECO had turned into plain buffers, and the routed result
+missed setup by 112.3 ps. The stage now steps each delay cell on a path that
+misses setup down the ladder HB4xp67, HB3xp67, HB2xp67, BUFx2 of its Vt, and
+stops at the last size that keeps 5 ps of hold slack at its pin at every
+corner (or the slack it had, if less). The hold repair that follows holds
+the input ports' own nets out, as after the tree.
+
+Run by hand on ``top_r11``'s routed database in a folder of its own
+(``top_r11x``, commit ``1bd5ec8``), the repair went::
+
+    before          slow setup WNS  -98.1  TNS -48721.4   fast hold WNS  1.5
+    hold cells      slow setup WNS  -80.7  TNS  -7740.1   fast hold WNS  1.5
+    setup sizing    slow setup WNS  -16.4  TNS    -16.4   fast hold WNS  1.5
+    hold            slow setup WNS  -16.4  TNS  -2067.2   fast hold WNS  7.9
+
+65 cells stepped down (192 steps, nearly all of them to BUFx2), and fast hold
+did not move, so none of those cells had been needed for hold. The touched
+nets were routed again in six passes, and the route report reads::
+
+    Number of violations = 10416, 4758, 4430, 2681, 2267, 2072
+    slow      func   setup WNS  -44.9  TNS -14115.4  hold WNS  34.8
+    fast      func   setup WNS  180.3  TNS      0.0  hold WNS   9.9
+
+Setup went from -96.3 ps (``top_r11``) and -112.3 ps (``top_r11e``) to -44.9
+ps, the worst path again the head table's select into ``u_resolve``, and hold
+stayed met at every corner. The incremental route left 2,072 violations
+against ``top_r11``'s 1,308, so the result was not signed off and is not a
+top of record.
