@@ -753,6 +753,64 @@ module ege_tb;
     report_check("R4", stalls == 0, $sformatf("the index port stalled in %0d window cycles", stalls));
   endtask
 
+  // Invalidate every slice's directory cache and wait until each one reports it done
+  task automatic invalidate_caches();
+    logic [31:0] status;
+    bit ok;
+    for (int k = 0; k < SLICES; k++)
+      void'(u_ring.write(k + 1, 8'h00, 32'h1, 2));
+    u_ring.drain();
+    for (int k = 0; k < SLICES; k++) begin
+      int tries = 0;
+      do begin
+        u_ring.read_status(k + 1, status, ok);
+        tries++;
+      end while (ok && status[2] && tries < 20);
+      if (!ok || status[2])
+        fail($sformatf("slice %0d invalidate still pending after %0d status reads", k, tries));
+      settle_node(k + 1);
+    end
+  endtask
+
+  // Each step is one lookup of line s + 32 * step for every set s in every slice, then a drain
+  localparam int CACHE_SETS = 32;
+
+  int set_fills [SLICES][5 * CACHE_SETS];
+
+  task automatic set_steps(int steps [$]);
+    logic [31:0] rows [SLICES];
+    foreach (steps[j]) begin
+      for (int i = 0; i < CACHE_SETS * SLICES; i++) begin
+        rows[i % SLICES] = 16 * (i / SLICES + CACHE_SETS * steps[j]) + $urandom_range(14);
+        if (i % SLICES == SLICES - 1)
+          push_round(1, rows);
+      end
+      drain_tiles();
+    end
+  endtask
+
+  // Fills of lines A to E of every set since the phase began. The loop runs over slices and
+  // lines as one index, because Verilator unrolls short nested loops into far more code.
+  // Mismatches are printed but not failed one by one, so that the check's own line is
+  // reached before the bench's failure limit.
+  function automatic bit set_fills_added(logic [39:0] dir_base, int want [5]);
+    int wrong = 0;
+    for (int i = 0; i < SLICES * 5 * CACHE_SETS; i++) begin
+      int k = i / (5 * CACHE_SETS);
+      int line = i % (5 * CACHE_SETS);
+      int added = u_scoreboard.line_fills(k, dir_base + 40'(64 * line)) - set_fills[k][line];
+      if (added != want[line / CACHE_SETS]) begin
+        wrong++;
+        if (wrong <= 8)
+          $display("slice %0d set %0d: line %c fetched %0d times, expected %0d", k, line % CACHE_SETS,
+                   8'(65 + line / CACHE_SETS), added, want[line / CACHE_SETS]);
+      end
+    end
+    if (wrong > 0)
+      $display("%0d of %0d lines fetched a wrong number of times", wrong, SLICES * 5 * CACHE_SETS);
+    return wrong == 0;
+  endfunction
+
   // ------------------------------------------------------------------
   // run 2: misses, fills and replay
 
@@ -872,6 +930,36 @@ module ege_tb;
     drain_tiles();
     u_index.gap_pct = 0;
     report_check("replay", 1, "");
+
+    // Replacement in every set of every slice, from a cleared cache. Lines A to E of set s
+    // are lines s, s+32, s+64, s+96 and s+128 of the table. Each step is one lookup per set
+    // and drains before the next, so no way is held when a victim is chosen.
+    phase_start();
+    invalidate_caches();
+    for (int i = 0; i < SLICES * 5 * CACHE_SETS; i++)
+      set_fills[i / (5 * CACHE_SETS)][i % (5 * CACHE_SETS)] =
+        u_scoreboard.line_fills(i / (5 * CACHE_SETS), DIR + 40'(64 * (i % (5 * CACHE_SETS))));
+
+    // A and B take ways 0 and 1 as invalid ways, the hit on A leaves B less recently
+    // used, so C replaces B, D replaces A, and C then hits
+    set_steps('{0, 1, 0, 2, 3, 2});
+    report_check("lru_victim", set_fills_added(DIR, '{1, 1, 1, 1, 0}),
+                 "lines A to D were not each fetched exactly once for A, B, A, C, D, C");
+
+    // E's fill fails after it has taken D's way, so that way must be invalid and not
+    // keep E's tag. The next lookup of E fetches the line again into the same way.
+    phase_start();
+    for (int set = 0; set < CACHE_SETS; set++)
+      beat_resp[beat_key(36'((DIR + 40'(64 * (set + 128))) >> 4) + 36'd2)] = set % 2 ? 2'b11 : 2'b10;
+    flagged_before = u_scoreboard.flagged_tiles;
+    set_steps('{4});
+    for (int set = 0; set < CACHE_SETS; set++)
+      beat_resp.delete(beat_key(36'((DIR + 40'(64 * (set + 128))) >> 4) + 36'd2));
+    set_steps('{4, 2});
+    report_check("failed_fill_victim",
+                 set_fills_added(DIR, '{1, 1, 1, 1, 2}) &&
+                 u_scoreboard.flagged_tiles - flagged_before == SLICES * CACHE_SETS,
+                 "a line whose fill failed over a valid way was not fetched again, or C did not hit");
   endtask
 
   // ------------------------------------------------------------------
