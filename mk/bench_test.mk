@@ -19,3 +19,6 @@ bench-test:
 	$(call bench_fails,credit,credit_delay_early.patch,+test=reset_core +seed=9,credit_start)
 	$(call bench_fails,ring_late,ring_node_late_claim.patch,+test=reset_ring +seed=10,ring_first_write)
 	$(call bench_fails,ack_reset,ring_ack_reset_high.patch,+test=reset_core +seed=9,reset_core_each_cycle)
+	$(call bench_fails,lru_way1,lru_victim_way1.patch,+test=misses +seed=2,lru_victim)
+	$(call bench_fails,lru_alloc,lru_no_alloc_update.patch,+test=misses +seed=2,lru_victim)
+	$(call bench_fails,valid_kept,victim_valid_kept.patch,+test=misses +seed=2,failed_fill_victim)
