@@ -15,7 +15,8 @@ that the specification gives for them, and they are listed here so that every
 case has its cover in one place. Runs named ``+test=...`` are runs of the
 top-level testbench (``tb/ege_tb.sv``), and a name in parentheses is the check
 that the run reports. M1 is the mutant that no testbench run catches, with the
-proof that stands in for a test.
+proof that stands in for a test, and M2 the slice's survivors that a better
+test now catches.
 
 .. list-table::
    :header-rows: 1
@@ -426,3 +427,34 @@ proof that stands in for a test.
        mutation with ``scan_en`` free. The proof's ICG model is written from
        the cell's function (a latch open while CLK is low, and GCLK as CLK
        and the latch), as in simulation.
+   * - M2
+     - Mutants 1, 24, 96 and 111 of the slice's mutants group, all in the
+       directory cache's replacement logic (``ege_lookup_tags``), passed every
+       bench run. Mutant 1 keeps the victim's valid bit set when a fill is
+       allocated, 24 reads the replacement bit of every set as way 1, 111
+       reads set 21's bit inverted, and 96 moves the bit on hits only, not on
+       allocations. None of them changes a tile or the tile order, because
+       the victim shows only in which directory lines are fetched again, and
+       no run counted the fills of a line after an eviction.
+     - low
+     - None in the design. Each mutant breaks a directory cache rule of the
+       specification and is seen at the AXI port. With A and B in a set and
+       A hit last, C must replace B and D must replace A, so a following C
+       hits. Under mutants 24, 96 and 111, D replaces C, so C is fetched a
+       second time. When E's fill fails after taking a valid way,
+       that way must be invalid and the next lookup of E must fetch it again.
+       Mutant 1 leaves the way valid with E's tag, so the next lookup hits and
+       E is fetched once. The tile is still correct there, because the
+       failed fill's beats carry the line's data.
+     - tested
+     - ``+test=misses`` (lru_victim, failed_fill_victim). After an invalidate,
+       every set of every slice is stepped through A, B, A, C, D, C, then E
+       with an error response on one beat of its fill, E again and C again,
+       with the tiles drained after each step so that no way is held. The
+       checks want A to D fetched once each and E twice. Every set is
+       stepped because mutants 1, 96 and 111 act in one set each (17, 18 and
+       21). ``signoff run --only mutants`` at ``add8766`` catches all four,
+       30 of 30 and 20 of 20 against 28 and 18 before, and
+       ``make bench-test`` fails the checks on three patches of
+       ``ege_lookup_tags``: the victim always way 1, no update on
+       allocation, and the valid bit kept.

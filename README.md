@@ -71,8 +71,13 @@ and no clock pin is over the slew limit. Open, each with its row in
   from registers on `clk`, and checks that the slice drives them so. It
   shows only with `scan_en` high (`make formal-rowq-test`), when the scan
   flops shift, so no bench run can catch it (design review M1). The slice's
-  own run leaves four survivors in the directory cache's replacement logic
-  (`rtl/ege_lookup_tags.sv`), still without a better test.
+  own run left four survivors in the directory cache's replacement logic
+  (`rtl/ege_lookup_tags.sv`), which change only which directory lines are
+  fetched again. The bench's misses run now counts the fills of every line
+  through a fixed order of lookups in every set (checks `lru_victim` and
+  `failed_fill_victim`), and the slice's mutants group catches all four: 30
+  of 30 and 20 of 20, up from 28 and 18 (`signoff --only mutants` at
+  `add8766`, design review M2).
 
 Release 1.0 has not been declared: no whole `make signoff` from a clean
 checkout has been run on this design yet.
@@ -124,7 +129,7 @@ protocol models.
 | `make fourstate`, `make latency` | the four-state reset simulation and the per-slice latency measurement |
 | `make model` | the Murphi models of the directory cache (about 7 minutes) |
 | `make formal` | the proof that the index port's head table register always holds the head's table fields (SymbiYosys, `abc pdr`) |
-| `make bench-test` | three RTL patches on which the bench's reset and credit checks must fail |
+| `make bench-test` | six RTL patches on which the bench's reset, credit and replacement checks must fail |
 
 Each project check has a `-test` target that runs it on a failing input.
 `build/` holds every result and is rebuilt from the committed files.
