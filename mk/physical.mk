@@ -2,7 +2,7 @@
 
 .PHONY: physical-checks physical-checks-test \
   check-util check-util-test check-slvt check-slvt-test check-channels check-channels-test \
-  check-reserved check-reserved-test check-ir-sum check-ir-sum-test
+  check-reserved check-reserved-test check-ir-sum check-ir-sum-test reserved-use
 
 PHYSICAL_BUILD := build/physical
 PHYSICAL_OPENROAD ?= /opt/orfs/tools/install/OpenROAD/bin/openroad
@@ -100,3 +100,12 @@ check-ir-sum-test:
 	! scripts/physical/check_ir_sum.py tests/cases/ir_sum_bad/ege_slice.json tests/cases/ir_sum_bad/ege_top_unmeasured.json \
 	  > $(PHYSICAL_BUILD)/ir_sum_unmeasured.log
 	grep '^IR_SUM FAIL VSS of ege_top was not measured' $(PHYSICAL_BUILD)/ir_sum_unmeasured.log
+
+# Use of the reserved M6 tracks over each slice of the routed top, for the bus plan
+RESERVED_USE_ODB ?= build/flow/ege_top/results/6_final.odb
+RESERVED_USE_OUT ?= $(PHYSICAL_BUILD)
+reserved-use: export RESERVED_USE_ODB := $(RESERVED_USE_ODB)
+reserved-use:
+	mkdir -p $(RESERVED_USE_OUT)
+	$(physical_openroad) scripts/physical/reserved_use.tcl 2>&1 | tee $(RESERVED_USE_OUT)/reserved_use.log
+	tail -n 1 $(RESERVED_USE_OUT)/reserved_use.log | grep -q '^RESERVED_USE DONE'
