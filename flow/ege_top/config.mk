@@ -120,8 +120,10 @@ export HOLD_SLACK_MARGIN = 15
 # middle of the registers of the slices beside them (slices 3 to 5 at 739 to
 # 763 ps, the channels' registers at 820 to 839 ps, slow corner, run
 # top_r11), so each channel has three delay buffers fewer. The channels hold
-# no port register, and their crossings to the west and east blocks have
-# several hundred ps to spare.
+# no port register. Their registers then sat within the slices' range (run
+# top_r12), but the R stations' west-to-mid crossings through the slices'
+# lanes lost the same time in flat timing (-99.8 ps on top_r11, -133.6 ps on
+# top_r12 at SS): two buffers fewer would have been the better count.
 export TAP_DELAYS = 0 0 4 2 5 1 8 3
 export GATE_DELAYS =
 export SLICE_HOP_TRIMS =
