@@ -148,7 +148,7 @@ channel it crosses and in the area at each end of each crossing, so every top
 wire over a slice runs between two repeaters and no unbuffered top segment is
 longer than one slice pitch (102.384 um). A signal that moves between a lane
 and a reserved track does so in a channel, through that channel's repeater.
-The placed top has 7,130 repeaters (runs ``top_r8`` to ``top_r10``).
+The routed top has 7,216 repeaters (run ``top_r12``, commit ``f660062``).
 
 Each signal keeps one reserved track over its whole run, and a station
 register passes its signal on at the same height, so a signal crosses every
@@ -164,55 +164,76 @@ the top's vias onto it.
 Reserved tracks on the routed top
 ---------------------------------
 
-We counted the top's wiring over each slice on the routed database of run
-``top_r10`` (``6_final.odb``, read at commit ``9f9bbb4``). A net counts over
-a slice when it has a wire at least 1 um inside the slice's edges, so that
-the pin access at the edges is left out. A track counts as used when such a
-wire lies on it. The table separates the crossing buses from the nets of
-``clk``, ``ring_clk``, the two resets and ``scan_en``. ``clk`` crosses slices
-0 to 3 twice, on its feed to channel 3|4 and on the chain back to the west
-block, and the ``ring_clk`` tree crosses slices 0 to 4 on two nets.
+``make reserved-use`` (``scripts/physical/reserved_use.tcl``) counts the
+top's wiring over each slice on a routed database. A net counts over a slice
+when it has a wire at least 1 um inside the slice's west and east edges, so
+that the pin access at the edges is left out. A track counts as used when
+such a wire lies on it, centred and at minimum width. Each net is sorted by
+what it carries. A clock or reset net leads back through buffers to
+``clk``, ``ring_clk``, one of the two resets or ``scan_en``, and a scan net
+is one of the top's own chains on its way back west, which leads forward to
+a single scan input. Every other net is a bus net. The table is its run on
+the routed top of run ``top_r12`` (the release run, commit ``f660062``).
 
-=====  ========  ==========  ===========  ===========  ===========  =======
-Slice  Planned   Bus nets    Clock and    Tracks used  of 945       Overlaps
-       on M6                 reset nets
-=====  ========  ==========  ===========  ===========  ===========  =======
-0      803       795         7            793          83.9%        9
-1      756       748         7            745          78.8%        11
-2      709       702         7            700          74.1%        9
-3      662       655         7            654          69.2%        8
-4      615       608         6            607          64.2%        7
-5      568       561         5            558          59.0%        8
-6      521       515         5            513          54.3%        7
-7      523       517         3            515          54.5%        6
-=====  ========  ==========  ===========  ===========  ===========  =======
+=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========
+Slice  Planned   Bus nets   Scan   Clock and   Tracks  of 945  Overlaps  Leaving  Nets in
+       on M6     on tracks  nets   reset nets  used                               the strip
+=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========
+0      803       797        6      7           771     81.6%   38        3        8
+1      756       749        7      7           736     77.9%   26        1        8
+2      709       702        7      7           695     73.5%   19        1        8
+3      662       655        7      7           650     68.8%   20        2        8
+4      615       606        8      6           606     64.1%   15        3        9
+5      568       560        8      5           559     59.2%   12        1        8
+6      521       513        8      5           515     54.5%   10        0        8
+7      523       515        8      3           514     54.4%   14        4        8
+=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========
 
 Every position stays within the plan's 85% (803 tracks), and the fullest is
-slice 0 with 793. The bus nets fall 6 to 8 short of the plan at every
-position because the router took that many crossings through the top's own
-0.384 um strip between the die's south edge and the slices, six of them on
-M2 and up to two on M6 (for example ``west_wire_1706`` on M2 from x = 48.2 to
-142.5 um under slice 0). With them every planned crossing is accounted for,
-803 over slice 0. That strip belongs to the top, so the wires are legal, but
-a slice-long M2 run is slow and was not planned. The flow's own assignment
-on ``top_r10`` reported 817, 826, 779, 732, 682, 632, 585 and 529 signals
-over slices 0 to 7 (counted over the top's 950 tracks, message FLW-0990),
-3 to 63 more than the routed top carries across each slice with its clock
-and reset nets. That count was taken before global placement, and we have
-not traced the difference.
+slice 0 with 771 tracks. Slice 0 has 810 nets on its reserved tracks, more
+than the tracks used, because overlapping nets share a track. The bus nets
+on the tracks fall 6 to 9 short of the plan at every position because the
+router took that many crossings through the top's own 0.384 um strip between
+the die's south edge and the slices, five or six of them on M2 and up to
+three on M6 (for example ``channel_0_1_wire_622`` on M2 from x = 48.7 to 142.5 um under
+slice 0). The last column counts every net in that strip, scan returns
+included. With the strip's bus nets every planned crossing is accounted for,
+797 + 6 = 803 over slice 0. The strip belongs to the top, so the wires are
+legal, but a slice-long M2 run is slow and was not planned.
 
-The last column counts tracks on which two nets overlap over the slice. These
-are shorts, and they are among the 72 M6 shorts that the routing group of
-``top_r10``'s sign-off lists (for example ``channel_0_1_wire_622`` and
-``channel_0_1_wire_627`` on the track at y = 162.640 um over slice 0). Six
-nets also leave the reserved tracks over a slice, which the top may not do:
-``channel_0_1_wire_972`` over slice 0 (on M5 and on the slice's own M6 track
-at y = 16.656 um),
-``channel_1_2_wire_1151`` over slice 1, ``channel_1_2_wire_3621`` over
-slice 2, and ``channel_6_7_wire_4345``, ``_5061`` and ``_5065`` on M3 to M5
-near slice 7's east edge. Sign-off reports each of them as a short with the
-slice. Both kinds are detailed-route violations of ``top_r10`` and must be gone
-before the top can pass.
+The top's eight scan chains also cross every slice on their way back west,
+one net a chain, on the reserved tracks or in the strip (two under slice 0
+and one under each of slices 1 to 3). The plan's count leaves them out.
+``clk`` crosses slices 0 to 3 on two nets, its feed to channel 3|4 and the
+chain back to the west block, and the ``ring_clk`` tree crosses slices 0 to
+4 on two nets. Slice 7 sees only ``clk``, ``rst_n`` and ``scan_en``.
+
+The flow's own assignment on ``top_r12`` reported 821, 830, 783, 736, 690,
+640, 593 and 537 signals over slices 0 to 7 (counted over the top's 950
+tracks, message FLW-0990). That is 3 to 61 more than the routed top carries
+across each slice, counting every net in the table and the strip. The count
+was taken before global placement, and we have not traced the difference.
+
+The overlaps column counts tracks on which two nets overlap over the slice,
+154 in all (65 on ``top_r10``). These are shorts, for example
+``channel_0_1_wire_1117`` and ``channel_0_1_wire_347`` on the track at
+y = 71.440 um over slice 0. Three of them put a bus wire on the track of a
+clock net at y = 89.872 um, the ``clk`` feed over slices 1 and 2 and a
+``ring_clk`` net over slice 3. Every overlap is among the 666 M6 shorts
+that the routing group of ``top_r12``'s sign-off lists, 588 of them between
+two nets of the top and 78 with a slice's supply strap.
+
+Fifteen nets leave the reserved tracks over a slice, which the top may not
+do (six on ``top_r10``). Eleven of them, over slices 0 to 5, move onto the
+slice's own M6 track beside a reserved one and drop to M5 through a via
+inside the slice. For example ``channel_1_2_wire_3621`` runs on the slice
+track at y = 16.848 um from x = 254.6 to 342.6 um over slice 2. The other
+four (``channel_6_7_wire_4357``, ``_5065``, ``_5073`` and ``_5093``) go down
+to M3 to M5 between 5.5 and 7.7 um inside slice 7's east edge. Sign-off
+reports each of them as a short, the eleven with the slice's supply strap on
+that track and the four with slice 7's obstructions on M3 and M4. Both kinds
+are detailed-route violations of ``top_r12`` and must be gone before the top
+can pass.
 
 
 Buses
@@ -321,10 +342,12 @@ crosses slices 1 to 4 with a repeater in each channel, about 410 um. Such a
 hop gets 360 ps, the same as the top's AXI ports, for the station's clock to
 output or setup time, the repeaters, the M6 wire and 30 ps of skew, and the
 slice keeps 501 ps. The top times these hops against the slice's timing
-views. On ``top_r10`` at sign-off two registered ready paths miss at SS, by
-18.7 ps (``tile_ready`` from ``u_tile_mid_1`` to slice 1) and 7.2 ps
-(``axi_arready`` from ``u_ar_mid_7`` to slice 7), and a tile path into
-``u_tile_mid_3`` misses hold by 19.7 ps at FF. Every other hop closes.
+views. On ``top_r12`` at sign-off (the release run, commit ``f660062``)
+every hop to or from a slice pin closes. The least setup slack at SS is
++2.3 ps, on ``tile_ready`` from ``u_tile_mid_1`` to slice 1, and the least
+hold slack at FF is +23.4 ps, on ``axi_rid`` from ``u_r_mid_4`` to slice 4.
+On ``top_r10`` two of these ready paths had missed setup, by 18.7 and
+7.2 ps.
 
 A lane has no register. Its input and output budgets of 380 ps leave
 888 - 27 - 380 - 380 = 101 ps from pin to pin for the two lane buffers and

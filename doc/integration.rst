@@ -110,12 +110,12 @@ top's registers the same number of buffer hops from there, as the
 specification's section Clocks describes. The chip's tree must balance
 against the insertion delays below.
 
-The figures are nominal arrivals in ps, the mean of the early and late
-arrival under the 5% derate. They were read with OpenSTA on each level's
-final database with its own SPEF, one corner a session, with the corner's
-cell and SRAM Liberty and, in the top, the slice's view of that corner
-(commit ``9f9bbb4``). Inside the slice (run ``slice_r5``), from its ``clk``
-and ``ring_clk`` pins to its 7,106 and 53 registers:
+All figures are in ps and were read with OpenSTA on each level's final
+database with its own SPEF, one corner a session. Inside the slice (run
+``slice_r5``, read at commit ``9f9bbb4`` with the corner's cell and SRAM
+Liberty) they are nominal arrivals, the mean of the early and late arrival
+under the 5% derate, from its ``clk`` and ``ring_clk`` pins to its 7,106
+and 53 registers:
 
 ======  =========  ==========  =========  ==============  ===============  ==============
 Corner  ``clk``    ``clk``     ``clk``    ``ring_clk``    ``ring_clk``     ``ring_clk``
@@ -131,45 +131,54 @@ slice's sign-off reports the same three. The slice's Liberty views carry
 their own range of the ``clk`` tree (183.8 to 256.6 ps slow, 138.1 to 190.6
 typical, 112.2 to 154.3 fast).
 
-In the top (run ``top_r10``), from the ``clk`` port to each slice's ``clk``
-pin:
+In the top, from the ``clk`` port to each slice's ``clk`` pin, the figures
+are the latest arrivals under the 5% derate, as the flow's route report of
+each corner gives them (``route_slow.rpt``, ``route_typical.rpt`` and
+``route_fast.rpt``) for run ``top_r12`` of the release run at commit
+``f660062``:
 
 =====  =====  =====  =====
 Slice  SS     TT     FF
 =====  =====  =====  =====
-0      498.7  404.2  347.2
-1      504.2  410.5  354.5
-2      504.6  411.5  355.5
-3      521.3  427.4  370.7
-4      551.6  453.9  394.6
-5      527.3  430.8  372.9
-6      503.0  408.9  352.7
-7      496.7  401.5  344.8
+0      462.8  369.0  313.5
+1      471.6  378.3  323.6
+2      468.8  376.5  322.3
+3      487.4  394.3  339.2
+4      520.4  424.1  366.7
+5      532.2  434.3  376.2
+6      476.4  382.4  327.1
+7      469.8  375.0  319.5
 =====  =====  =====  =====
 
-and to the top's own 9,359 ``clk`` registers, by area:
+Slices 4 and 5 come last, at 520.4 and 532.2 ps at SS against 462.8 to
+487.4 ps for the others. The same reports put a slice's registers at its
+pin's arrival plus the range of the slice view's own tree, and list the top's
+registers within 12 um of the slice. Channels 1|2, 2|3 and 5|6 hold no
+register of the top. At SS:
 
-============  =========  =======================  =======================  =======================
-Area          Registers  SS min / mean / max      TT min / mean / max      FF min / mean / max
-============  =========  =======================  =======================  =======================
-west block    4,809      707.7 / 730.5 / 758.1    559.3 / 576.4 / 597.6    471.7 / 485.4 / 502.8
-channel 3|4   1,006      786.6 / 805.1 / 832.9    628.0 / 642.0 / 663.4    532.7 / 544.3 / 562.4
-channel 4|5   1,182      805.4 / 909.9 / 934.8    636.0 / 713.1 / 731.6    534.9 / 596.9 / 613.6
-east block    2,362      718.3 / 831.8 / 871.8    563.2 / 646.7 / 677.8    471.3 / 537.3 / 563.2
-all           9,359      707.7 / 786.7 / 934.8    559.3 / 618.4 / 731.6    471.3 / 518.9 / 613.6
-============  =========  =======================  =======================  =======================
+=====  ====================  =====================
+Slice  slice's registers     top's registers beside
+=====  ====================  =====================
+0      646.6 to 719.4        687.3 to 709.0
+1      655.4 to 728.2        \-
+2      652.6 to 725.4        \-
+3      671.2 to 744.0        720.5 to 738.1
+4      704.2 to 777.0        715.6 to 738.1
+5      716.1 to 788.8        715.6 to 733.5
+6      660.3 to 733.0        \-
+7      653.7 to 726.4        727.0 to 749.5
+=====  ====================  =====================
 
-``ring_clk`` reaches the slices' pins at 337.9 to 434.1 ps (SS), 268.8 to
-353.8 (TT) and 231.8 to 311.2 (FF), and the top's 84 ring registers in the
-west block at 528.3 to 537.7, 389.8 to 398.0 and 314.4 to 321.9 ps.
+The top's registers beside a slice fall within that slice's range or just
+outside it. The largest gap is the east block beside slice 7, up to 23.1 ps
+after slice 7's last register at SS, 16.2 ps at TT and 9.8 ps at FF. On
+``top_r10`` the tile stations lay 92 to 139 ps late, mostly from their
+gated banks, which the top no longer has (specification, section Clocks).
 
-A slice's registers lie at its pin's arrival plus the slice's own mean, for
-example 498.7 + 243.5 = 742.2 ps for slice 0 at SS, level with the west
-block's 730.5 ps. The tile stations are not level with their slices. Channel
-4|5's registers average 909.9 ps against 795.1 ps in slice 4 and 770.8 ps in
-slice 5, and the east block's 831.8 ps against 740.2 ps in slice 7, so they
-lie 92 to 139 ps late where the plan allows 30 ps. Most of it comes from the
-gated banks of the tile stations (specification, section Clocks).
+``ring_clk`` was not measured again on ``top_r12``. On ``top_r10`` it
+reached the slices' pins at 337.9 to 434.1 ps (SS), 268.8 to 353.8 (TT) and
+231.8 to 311.2 (FF), and the top's 84 ring registers in the west block at
+528.3 to 537.7, 389.8 to 398.0 and 314.4 to 321.9 ps.
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted
 and released asynchronously, since every level synchronizes them itself.
@@ -252,20 +261,24 @@ minimum-width M6 straps on their own tracks, and the top reaches them with V6
 vias from its M7 straps. Each level's drop is taken at the typical corner
 (0.70 V) on the activity of the sustained workload, and the two add:
 
-=====  ===========================  ======  ======  =====  =========================
+=====  ===========================  ======  ======  =====  ===============================
 Level  Measured from                VDD     VSS     Share  Run
-=====  ===========================  ======  ======  =====  =========================
-slice  its M6 supply pins           0.82%   0.80%   1.0%   ``slice_r5`` sign-off
-top    the bumps, to the slice      1.63%   1.91%   2.0%   ``top_r10`` whole sign-off
-       pins and the top's cells                            (commit ``cf32abc``)
-sum                                 2.45%   2.71%   3%     ``make check-ir-sum``
-=====  ===========================  ======  ======  =====  =========================
+=====  ===========================  ======  ======  =====  ===============================
+slice  its M6 supply pins           0.82%   0.80%   1.0%   ``slice_r5``, sign-off of the
+                                                           release run
+top    the bumps, to the slice      1.79%   2.05%   2.0%   ``top_r12``, sign-off of the
+       pins and the top's cells                            release run
+sum                                 2.60%   2.86%   3%     ``make check-ir-sum`` in the
+                                                           release run
+=====  ===========================  ======  ======  =====  ===============================
 
-On that workload the strip draws 449 mW, 412 mW of it in the eight slices
-(51.5 mW each, the slice's own sign-off figure). The top's worst nodes are the
-east block's corner cells, farthest from the bumps, and the slice pins see
-1.35% or less on VDD. The solver feeds each site as a 1.6 um square of the
-M9 strap under its bump.
+The release run is the whole ``make signoff`` at commit ``f660062``. Its top
+misses the top's 2.0% on VSS by 0.05%. The worst nodes of both rails are
+clock buffers of the west block within 6 um of the west edge (VDD 12.5 mV at
+x = 4.3 um, VSS 14.4 mV at x = 5.2 um). On that workload the strip draws
+459.7 mW, 412 mW of it in the eight slices (51.5 mW each, the slice's own
+sign-off figure). The solver feeds each site as a 1.6 um square of the M9
+strap under its bump.
 
 
 Slices in the top
@@ -286,15 +299,22 @@ reserved track empty, supplies included (``make check-reserved`` on
 
 The bus plan fills at most 85% of the reserved tracks (803) and leaves the
 rest for the clock trunks, the resets, ``scan_en`` and the router. On the
-routed ``top_r10`` slice 0 is the fullest with 793 tracks (83.9%), and the
-bus plan gives the count over every slice. That top does not yet keep to the
-rules above: over the slices 65 reserved tracks carry two nets that overlap,
-and six nets leave the reserved tracks for a slice track or for M3 to M5.
-Sign-off reports all of them as shorts.
+routed ``top_r12`` of the release run (commit ``f660062``) slice 0 is the
+fullest with 771 tracks (81.6%), and the bus plan gives the count over every
+slice from ``make reserved-use``. That top does not yet keep to the rules
+above. Over the slices 154 reserved tracks carry two nets that overlap, and
+15 nets leave the reserved tracks, eleven for a slice track and M5 and four
+for M3 to M5. Sign-off reports all of them as shorts.
 
 A top wire on a reserved track runs 0.064 um from the slice's lane and strap
-tracks on either side. Each level is extracted on its own, so neither level's
-timing nor the figures here include that coupling.
+tracks on either side. The levels' own sign-off runs extract each level alone
+and leave that coupling out. Flat timing now includes it, because it
+extracts each level again with the other's shapes beside it
+(``runs/flat_coupling.rst``). In the flat-timing step of the release run
+it gives -133.6 ps of setup at SS in ``func`` mode, where slice 6's R beat
+runs on the lanes through slices 0 to 3 from its west port stage to its stage
+in channel 3|4 (``u_r_west_6`` to ``u_r_mid_6``). Hold is met in both modes
+(+5.2 ps at FF) and so is ``shift`` setup, and the step ends in FLAT FAIL.
 
 
 Ties
@@ -329,26 +349,48 @@ netlists.
 Estimates and open checks
 -------------------------
 
-The block is not signed off. The top of record, ``top_r10``, has -111.2 ps of
-setup at SS, -19.7 ps of hold at FF and 161 detailed-route violations (71 LVS
-shorts). Every figure in these notes comes from that top and from
-``slice_r5``, and the following rest on estimates or were not checked:
+The block is not signed off. The top of record is ``top_r12``, from the
+release run (the whole ``make signoff`` at commit ``f660062``), merged with
+``slice_r5``, whose own sign-off in that run ends in SIGNOFF PASS. The top's
+sign-off lists these misses:
+
+* setup at SS, -115.4 ps on 1,239 of 21,745 endpoints (from ``axi_arready[4]``
+  to the west AR stage of slice 4), and -34.7 ps on the output
+  ``scan_out[3]``, while every hold item is met (+5.3 ps at FF),
+* 1,229 markers of the router's checker (666 of them M6 shorts), where
+  detailed routing ended with 813 violations,
+* 171 LVS shorts,
+* 8 drc rule items with 45 markers, on the 339 of 1,691 windows that the
+  deck ran on,
+* 2.05% of static drop on VSS against the top's 2.0%.
+
+Flat timing with the coupling between the levels gives -133.6 ps of setup at
+SS (section Slices in the top). Every figure in these notes comes from that
+top and from ``slice_r5`` unless it names another run, and the following
+rest on estimates or were not checked:
 
 * The SRAM timing views exist at the typical corner only. Every arc through an
   SRAM is an estimate at SS and FF and carries a 10% derate.
 * Each SRAM draws its model's power at the workload's activity plus the
   specification's estimate (4 mW per 256x64, 3 mW per 128x64) in both drops.
   In ``slice_r5``'s sign-off that is 7.2 mW for a 256x64 and 9.2 mW for a
-  128x64, 32.8 mW of the slice's 51.5 mW. Both parts are estimates. The drops are static only, and dynamic
-  drop and electromigration were not analysed.
-* The clock arrivals and all timing use each level's own extraction. The
-  merged layout has not been extracted flat, so the coupling between the top's
-  M6 wires and the slice's M6 tracks is missing everywhere.
+  128x64, 32.8 mW of the slice's 51.5 mW. Both parts are estimates. The
+  drops are static only, and dynamic drop and electromigration were not
+  analysed.
+* The clock arrivals and the sign-off timing use each level's own
+  extraction. Only flat timing sees the coupling between the levels, and it
+  takes it from two extractions, each level beside the other's shapes, not
+  from one extraction of the merged layout. The slice's is pessimistic where
+  a reserved track stays empty, and OpenSTA grounds every coupling
+  capacitor, so no crosstalk was analysed.
+* ``ring_clk`` at the slices' pins and the top's ring registers was last
+  measured on ``top_r10``.
 * The chip's own bump map is not known. The top's drop holds only for sources
   at least as dense as the 50 um grid above.
-* The flow's track assignment counted 3 to 63 more crossing signals per slice
+* The flow's track assignment counted 3 to 61 more crossing signals per slice
   than the routed top carries, and the difference has not been traced.
-* Six to eight crossings per slice run under the slices in the top's 0.384 um
-  strip along the south edge, mostly on M2. They were not planned and no
-  check looks for them.
+* Six to nine bus crossings per slice, and up to two of the top's scan
+  returns, run under the slices in the top's 0.384 um strip along the south
+  edge, mostly on M2. They were not planned, and ``make reserved-use`` counts
+  them but no check fails on them.
 * Cell counts are estimates.

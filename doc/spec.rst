@@ -536,10 +536,10 @@ flop. One repeater per top M6 wire in every channel that it crosses,
 outside its own station channel, adds about 4,400 cells with the lane
 assignment of the bus plan. That makes about 30,200 against the ceiling of
 32,000 and leaves about 1,800 for the clock tree, hold buffers, port buffers
-and repair. The placed top has 7,130 repeaters (run ``top_r8``), more than
-estimated, because every crossing now also has a repeater in the area at each
-of its ends, so that its wire over the slice runs between two fixed repeaters
-on its track.
+and repair. The routed top of run ``top_r12`` (commit ``f660062``) has
+7,216 repeaters, more than estimated, because every crossing now also has a
+repeater in the area at each of its ends, so that its wire over the slice
+runs between two fixed repeaters on its track.
 
 
 Floorplan
@@ -889,8 +889,8 @@ The SRAM power is estimated at 4 mW per 256x64 and 3 mW per 128x64, which is
 14 mW per slice and 112 mW over the eight slices. In the top's IR run each
 slice instance draws the power of the slice's own sign-off run, SRAMs
 included, which the ``signoff`` command takes by default for a hardened block.
-In the whole sign-off run of ``top_r9b`` that was 51.5 mW a slice, 412 mW of
-the 449 mW that the top's grid carries.
+In the sign-off of ``top_r12`` in the release run (commit ``f660062``) that
+was 51.5 mW a slice, 412 mW of the 459.7 mW that the top's grid carries.
 
 
 Sign-off plan
@@ -903,10 +903,11 @@ top's wires on the reserved M6 tracks and the slice's own M6 wires, lanes and
 straps, which lie 0.064 um away on either side. Final timing must therefore
 extract the merged layout flat. Until that flat run exists, the slice is
 extracted with its reserved tracks filled with wires, and the top with the
-slice's M6 shapes present. Flat timing (``make flat-timing``) reads both
-netlists with each level's own SPEF, the slice's under every instance, at the
-slow and fast corners in both modes, so it does not see that coupling either.
-Neither the merged extraction nor the filled-track extraction is built yet.
+slice's M6 shapes present. Flat timing (``make flat-timing``) now extracts
+both levels that way, with the slice's M5 shapes in the top as well, and
+reads both netlists with those SPEFs, the slice's under every instance, at
+the slow and fast corners in both modes (``runs/flat_coupling.rst``). The
+merged extraction is not built.
 
 Because the SRAM Liberty views are typical only, every timing figure through an
 SRAM is an estimate and carries a 10% derate. The project's own checks cover
