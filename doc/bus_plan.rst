@@ -347,7 +347,10 @@ every hop to or from a slice pin closes. The least setup slack at SS is
 +2.3 ps, on ``tile_ready`` from ``u_tile_mid_1`` to slice 1, and the least
 hold slack at FF is +23.4 ps, on ``axi_rid`` from ``u_r_mid_4`` to slice 4.
 On ``top_r10`` two of these ready paths had missed setup, by 18.7 and
-7.2 ps.
+7.2 ps. The hops between two stations of the top that cross slices do not
+all close on ``top_r12``. The worst is -108.9 ps at SS, from slice 6's AR
+stage in channel 3|4 to its stage at the west port (``u_ar_mid_6`` to
+``u_ar_west_6``).
 
 A lane has no register. Its input and output budgets of 380 ps leave
 888 - 27 - 380 - 380 = 101 ps from pin to pin for the two lane buffers and
