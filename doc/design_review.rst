@@ -252,7 +252,9 @@ test now catches.
        bring the gates back.
      - open
      - ``signoff`` ir group on ``top_r11``: VSS 2.07% at the west edge (not
-       the east block), VDD 1.83%; ``make check-ir-sum`` 2.65% and 2.87%
+       the east block), VDD 1.83%; ``make check-ir-sum`` 2.65% and 2.87%.
+       On ``top_r12`` (release 1.0): VSS 2.05% beside the west pins, VDD
+       1.79%, sums 2.60% and 2.86%
    * - C2
      - ``tile_ready`` and ``axi_arready`` into the stations' load enables:
        the enable now drives 146 (tile) or 54 (AR) and-or cells, and the hold
@@ -266,7 +268,11 @@ test now catches.
      - setup from ``tile_ready[*]`` and ``axi_arready[*]`` at SS in the
        route report and sign-off's slack group (``runs/top_r11.rst``: the
        ECO's repair reached -16.4 ps, and its hold repair then put HB4xp67
-       cells back on the branch)
+       cells back on the branch). ``top_r12`` holds the port's own net out of
+       hold repair, which then put the two HB4xp67 one cell further down the
+       path (-115.4 ps at sign-off); the ECO that steps delay cells down by
+       hold slack reached -34.7 ps routed with hold met (``top_r12e``, no
+       sign-off; ``runs/top_r12.rst``)
    * - C3
      - The and-or cells add about 153 um2 to channel 4|5, whose stations sit
        in the band of the slice pins at 70 to 78% density.

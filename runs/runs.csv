@@ -25,3 +25,5 @@ top_r10,ege_top,top_r9b with slice supply pins in pieces and the denser grid (M5
 top_r10e,ege_top,ECO on top_r10: repair_design; 6 crossing drivers to BUFx8; setup sizing; hold with HB cells (982 cells changed); every signal wire removed and the top routed again (6 passes); partial sign-off (routed timing; slow corner),-24.8,-266.9,17.2,,238,,,top_route.rst
 top_r11,ege_top,RTL 1d1672e (no top clock gates; head table register); scan chains back west; port cells at the pins; tracks at port heights; M6 capacity by gcell row over the slices; tap delays re-derived; detailed route 6 passes; whole sign-off (routed timing; slow corner),-96.3,-45727.2,18.9,9037,1308,,,top_r11.rst
 top_r11e,ege_top,ECO on top_r11: hold cells on setup-failing paths to BUFx2; setup and hold repair (772 cells changed); 1460 nets rerouted with the others kept (6 passes); no sign-off (routed timing; slow corner),-112.3,-20691.6,34.8,,1849,,,top_r11.rst
+top_r12,ege_top,release run: make signoff from a clean checkout at f660062 (port cells inset and spaced; channel M6 share 0.60; channel taps three buffers shorter; tree repair to 40 ps; input port nets out of hold repair; slice straps held as M6 obstructions in detailed routing); whole sign-off (routed timing; slow corner),-115.4,-29513.5,23.8,12502,813,,,top_r12.rst
+top_r12e,ege_top,ECO on top_r12: delay cells stepped down by hold slack (441); setup and hold repair (1182 cells changed); 2388 nets rerouted with the others kept (6 passes); no sign-off (routed timing; slow corner),-34.7,-8539.6,25.9,,2482,,,top_r12.rst

@@ -11,59 +11,62 @@ with shared logic at the west end (`ege_top`), built in ASAP7 at 1.125 GHz
 
 <img src="runs/img/slice_route5.png" width="240" alt="routed ege_slice, run slice_r5">
 
-<img src="runs/img/top_route11.png" width="720" alt="routed ege_top, run top_r11">
+<img src="runs/img/top_route12.png" width="720" alt="routed ege_top, run top_r12">
 
 The pictures are the routed slice of run `slice_r5` (90.72 x 181.44 um): the
 directory banks in the north corners, the staging halves in the south corners,
-and the lanes across the middle on M6; and the routed top of run `top_r11`
-(881.712 x 182.25 um), whose crossings run over the slices on M6 between the
-repeaters in the channels.
+and the lanes across the middle on M6; and the routed top of run `top_r12`
+(881.712 x 182.25 um), the release run, whose crossings run over the slices
+on M6 between the repeaters in the channels.
 
-**Status: not signed off.** The RTL was frozen at commit `450c89d`. One
-change at the top level has been made since, in commit `1d1672e`. The top's
-stations and table registers load through enables instead of clock gates,
-because the gated registers came up to 118 ps late in the clock tree and
-spread the top's port registers 79.0 ps (44.4 ps allowed). The head's table
-fields also got a register of their own, because the table read into the
-resolve stage missed setup by 24.8 ps at SS. No port's cycle timing changed,
-and the slice's RTL is as frozen. The slice is signed off: its whole sign-off
-run on `slice_r5` ends in SIGNOFF PASS (29 groups, run again at commit
-`2f9d377`, since both levels list the top-level RTL files), with +4.6 ps of
-setup, +3.7 ps of hold, 0.82% of drop and 31.9 ps of clock slew at typical. The top of record
-is `top_r11`, the first top built from the changed RTL, routed with 1,308
-detailed-route violations left and merged with `slice_r5`
-(`runs/top_r11.rst`). Its whole sign-off run (`--record`, commit `2f9d377`)
-passes 19 groups; levels failed only because the slice's report then
-predated the RTL change, and passes since the slice's run again (`--only
-levels`); and three more (equiv, rtl and clocks) now pass but for
-their pending rows, which are removed: the slices' `scan_in` pins are
-connected as in the RTL, every port register is within the 44.4 ps window
-and no clock pin is over the slew limit. Open, each with its row in
-`signoff/pending`:
+**Status: release 1.0, the slice signed off, the top not.** Release 1.0 is
+commit `f660062`. `make signoff` ran whole from a clean checkout of it, its
+steps side by side (4 h 5 min), and `signoff run --release` ran at both
+levels on that build. The slice rebuilt bit for bit as `slice_r5` and is
+signed off: SIGNOFF PASS in the run (28 groups) and in its release run, with
++4.6 ps of setup at SS, +3.7 ps of hold at FF and 0.82% of drop. The top of
+that run, `top_r12` (`runs/top_r12.rst`), ends in SIGNOFF FAIL with 22
+groups passed, among them clocks, equiv, rtl, levels, gatesim, bench and
+mutants; the record group failed only on the setup figure, which was then
+recorded again, and its release run fails on the open groups below. Of the
+project's checks, physical checks, scan flush, views and their read-back,
+four-state, latency and the proof pass, and flat timing fails.
 
-- Top routing: `top_r11` leaves 1,308 violations after six passes, 873 of
-  them within 5 um of the west edge, where each input's buffer and
-  first-stage register now stand beside 1,784 pins; sign-off finds 1,735
-  router markers (638 of them M6 shorts of crossings with the slices'
-  supply straps), 188 LVS shorts and 12 drc rule items, every drc marker in
-  one spot beside the pins of AXI ports 4 and 5. Global routing was started
-  with 9,037 overflow, not zero (`top_r10`: 12,642).
-- Top timing: -96.3 ps of setup at SS on 1,231 endpoints, led by the new
-  head table register, which drives the select of all 16 tables through weak
-  buffers across the west block, and the AXI and tile ready inputs, whose
-  hold cells sit ahead of the stations' load enables; every hold item
-  passes; 125 slew pins at SS. The ECO (`make top-eco`, now rerouting only
-  the nets it touches) took setup to -16.4 ps before its route but ended at
-  -112.3 ps with 1,849 violations on `top_r11`, so it stays out of
-  `make signoff`.
-- Top IR drop: VSS 2.07% against the top's 2.0% at the west edge (VDD
-  1.83%), since every top register is now clocked each cycle and the port
-  cells crowd that edge.
-- The top's registers in channels 3|4 and 4|5 come 40 to 60 ps after the
-  middle of the slices' registers beside them (30 ps wanted).
-- Flat timing, with the coupling between the levels now extracted: -99.8 ps
-  of setup at SS and -3.3 ps of hold at FF on three endpoints
-  (`runs/flat_coupling.rst` for the method).
+The RTL was frozen at commit `450c89d`. One change at the top level has been
+made since, in commit `1d1672e`. The top's stations and table registers load
+through enables instead of clock gates, because the gated registers came up
+to 118 ps late in the clock tree and spread the top's port registers 79.0 ps
+(44.4 ps allowed). The head's table fields also got a register of their own,
+because the table read into the resolve stage missed setup by 24.8 ps at SS.
+No port's cycle timing changed, and the slice's RTL is as frozen. The commits
+after `f660062` add bench checks, proofs, documents and the ECO's stepping of
+delay cells; none changes the RTL or a flow stage that the release ran.
+
+Open at release 1.0, each with its row in `signoff/pending`:
+
+- Top timing: -115.4 ps of setup at SS on 1,239 endpoints, led by
+  `axi_arready[4]` into the AR station, where hold repair put two HB4xp67
+  cells (335 ps at SS) on a short branch that the placement's estimates gave
+  room, and -34.7 ps on `scan_out[3]`; every hold item passes (+5.3 ps at
+  FF); 139 slew pins at SS. The ECO, which now steps such delay cells down
+  while hold allows, took the routed top to -34.7 ps with hold met
+  (`top_r12e`), but left 2,482 route violations and had no sign-off run, so
+  it is not part of `make signoff`.
+- Top routing: 813 detailed-route violations after six passes, 349 of them
+  in the pins' own access within 5 um of the west edge; 1,229 router markers
+  at sign-off, 588 of them M6 shorts of two crossings sharing a reserved
+  track over a slice (154 tracks); 171 LVS shorts; 8 drc rule items. The
+  slices' supply straps, held as obstructions while the router runs, took
+  the strap shorts from 638 to 78. Global routing was started with 12,502
+  overflow, not zero.
+- Top IR drop: VSS 2.05% against the top's 2.0% beside the west pins (VDD
+  1.79%); the sums with the slice pass (2.60% and 2.86%).
+- Flat timing, with the coupling between the levels: -133.6 ps of setup at
+  SS on the R stations' west-to-mid crossings through the slices' lanes,
+  since the channels' registers now come about 60 ps earlier (one delay
+  buffer too many taken off); hold is met in both modes (+5.2 ps at FF). The
+  channels' registers now sit within the range of the slices' registers
+  beside them.
 - One mutant survives the top's mutants group: `clk` inverted at the clock
   gate of entry 2 of slice 0's row queue, which then loads half a cycle
   early. `make formal-rowq` proves by k-induction that the row queue's
@@ -79,35 +82,33 @@ and no clock pin is over the slew limit. Open, each with its row in
   of 30 and 20 of 20, up from 28 and 18 (`signoff --only mutants` at
   `add8766`, design review M2).
 
-Release 1.0 has not been declared: no whole `make signoff` from a clean
-checkout has been run on this design yet.
-
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at. The runs are
-recorded in `runs/`. The project checks on `top_r11` (physical checks, scan
-flush, flat timing) ran at commit `2f9d377`, and the bench, coverage and
-mutant figures are those of CI and of the whole sign-off runs.
+recorded in `runs/`. The figures of `top_r12` and of the project checks on it
+are those of release 1.0's `make signoff` at commit `f660062`, and the
+bench, coverage and mutant figures those of CI and of the whole sign-off
+runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +4.6 ps setup at SS (output path; +33.3 ps inside), +3.7 ps hold at FF, both modes met | `slice_r5`, sign-off at `bda52c6` |
-| Core clock, top | 888 ps | -96.3 ps setup at SS (1,231 endpoints), every hold item met (+1.5 ps at FF), routed with 1,308 violations left (`top_r10`: -111.2 and -19.7 ps) | `top_r11`, whole sign-off at `2f9d377` |
-| Registers across a slice boundary | within 30 ps | port registers within the 44.4 ps window at every corner (clocks group passes; `top_r10`: 79.0 ps); the top's registers beside slices 3 to 5 at 820 to 839 ps against the slices' 703 to 799 ps at SS, beside slices 0 and 7 within their range (flow's extraction) | `top_r11` whole sign-off and route report (`runs/top_r11.rst`) |
+| Core clock, top | 888 ps | -115.4 ps setup at SS (1,239 endpoints), every hold item met (+5.3 ps at FF), routed with 813 violations left (`top_r11`: -96.3 and +1.5 ps, 1,308 violations); after the ECO, not signed off, -34.7 ps and +7.6 ps with 2,482 violations (`top_r12e`) | `top_r12`, release 1.0's `make signoff` at `f660062` |
+| Registers across a slice boundary | within 30 ps | port registers within the 44.4 ps window at every corner (clocks group passes); the top's registers beside slices 0 and 3 to 5 at 687 to 738 ps, within the slices' 647 to 789 ps at SS, beside slice 7 up to 23.1 ps after its range (flow's extraction; `top_r11`: 40 to 60 ps after the middle beside slices 3 to 5) | `top_r12` sign-off and route report (`runs/top_r12.rst`) |
 | Ring clock | 5 ns, asynchronous | met in the slice | `slice_r5` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
 | Slice cells | about 24,000 (estimate) | 42,143 placed after routing (36,801 at synthesis) | `slice_r5` |
-| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 61,207 after routing with the repeaters and hold cells | `top_r11` sign-off |
+| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 61,963 after routing with the repeaters and hold cells | `top_r12` sign-off |
 | Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.3% | `make check-util` (`slice_r5`) |
-| SLVT share | at most 35% of cells | 17.4% (slice), 24.9% (top), 18.6% overall | `make check-slvt` (`slice_r5`, `top_r11`) |
-| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r11`) |
+| SLVT share | at most 35% of cells | 17.4% (slice), 24.7% (top), 18.5% overall | `make check-slvt` (`slice_r5`, `top_r12`) |
+| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r12`) |
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
 | Reserved M6 tracks | empty in the routed slice, supplies included | 0 of 8,890 M6 shapes too close | `make check-reserved` (`slice_r5`) |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.83% VDD and 2.07% VSS (top share missed on VSS); sums 2.65% and 2.87% | `slice_r5` sign-off, `top_r11` whole sign-off, `make check-ir-sum` |
-| Flat timing, both modes | met with extracted parasitics | -99.8 ps setup at SS in func, -3.3 ps hold at FF in both modes, shift setup and SS hold met, with the coupling between the levels on the reserved M6 tracks (`top_r10`, uncoupled: -107.0, -27.0 and -22.6 ps) | `make flat-timing` on `top_r11` with `slice_r5` |
-| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r11`) |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.79% VDD and 2.05% VSS (top share missed on VSS); sums 2.60% and 2.86% | `slice_r5` sign-off, `top_r12` sign-off, `make check-ir-sum` |
+| Flat timing, both modes | met with extracted parasitics | -133.6 ps setup at SS in func, hold met in both modes at both corners (+5.2 ps at FF), shift setup met, with the coupling between the levels on the reserved M6 tracks (`top_r11`: -99.8 and -3.3 ps) | `make flat-timing` on `top_r12` with `slice_r5` |
+| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r12`) |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (the initial-credit mutant is now caught; the survivor is a clock inversion inside a slice) | `signoff --only mutants`, `top_r11` whole sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r12` sign-off; the slice's `signoff --only mutants` at `add8766` |
 
 ## Using it
 
@@ -128,7 +129,7 @@ protocol models.
 | `make scan-flush`, `make flat-timing` | a shift through every chain of the final netlists, and flat timing of the top with every slice |
 | `make fourstate`, `make latency` | the four-state reset simulation and the per-slice latency measurement |
 | `make model` | the Murphi models of the directory cache (about 7 minutes) |
-| `make formal` | the proof that the index port's head table register always holds the head's table fields (SymbiYosys, `abc pdr`) |
+| `make formal` | the proof that the index port's head table register always holds the head's table fields (SymbiYosys, `abc pdr`), and `make formal-rowq`, the proof that the top's surviving mutant cannot reach the row queue's outputs |
 | `make bench-test` | six RTL patches on which the bench's reset, credit and replacement checks must fail |
 
 Each project check has a `-test` target that runs it on a failing input.
