@@ -28,7 +28,9 @@ signed off: SIGNOFF PASS in the run (28 groups) and in its release run, with
 that run, `top_r12` (`runs/top_r12.rst`), ends in SIGNOFF FAIL with 22
 groups passed, among them clocks, equiv, rtl, levels, gatesim, bench and
 mutants; the record group failed only on the setup figure, which was then
-recorded again, and its release run fails on the open groups below. Of the
+recorded again. Its release run, whose bars allow nothing open, ends in
+SIGNOFF FAIL with 23 groups passed (record among them, on the renewed
+figures) and routing, ir, drc, lvs, slack and electrical failed. Of the
 project's checks, physical checks, scan flush, views and their read-back,
 four-state, latency and the proof pass, and flat timing fails.
 
