@@ -165,6 +165,19 @@ registers now come about 60 ps earlier, and this crossing lost that much.
 Hold is met in both modes at both corners (+5.2 ps at FF, -3.3 ps on
 ``top_r11``).
 
+Release runs
+------------
+
+``signoff run --release`` on the same build, one level at a time::
+
+    SIGNOFF PASS ege_slice: 28 passed
+    SIGNOFF FAIL ege_top (not signed off): 23 passed; failed: routing, ir,
+    drc, lvs, slack, electrical
+
+The top's record group passes there on the renewed setup figure, and its
+failures are the open groups of the whole run, since the release bars allow
+nothing open.
+
 ECO on top_r12 (``top_r12e``)
 -----------------------------
 
