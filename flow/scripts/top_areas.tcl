@@ -22,11 +22,14 @@ proc strip_areas {} {
   set low [$die xMin]
   foreach slice [lsort -integer -index 0 $slices] {
     lassign $slice west east
+    # the widest region in the area, which is the area's own
     set group NULL
+    set widest 0
     foreach candidate [$block getGroups] {
       set box [lindex [[$candidate getRegion] getBoundaries] 0]
-      if {[$box xMin] < $west && [$box xMax] > $low} {
+      if {[$box xMin] < $west && [$box xMax] > $low && [$box dx] > $widest} {
         set group $candidate
+        set widest [$box dx]
       }
     }
     lappend areas [list $low $west $group]
