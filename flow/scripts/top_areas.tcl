@@ -27,9 +27,9 @@ proc strip_areas {} {
     set widest 0
     foreach candidate [$block getGroups] {
       set box [lindex [[$candidate getRegion] getBoundaries] 0]
-      if {[$box xMin] < $west && [$box xMax] > $low && [$box dx] > $widest} {
+      if {[$box xMin] < $west && [$box xMax] > $low && [$box getDX] > $widest} {
         set group $candidate
-        set widest [$box dx]
+        set widest [$box getDX]
       }
     }
     lappend areas [list $low $west $group]
