@@ -10,7 +10,7 @@ TOP_GRT := $(call stamp,ege_top,grt,flow/ege_top/config.mk \
   $(addprefix flow/scripts/,top_global_route.tcl top_grt_pre.tcl top_grt_post.tcl top_hold_cells.tcl top_areas.tcl),$(TOP_CTS))
 TOP_ROUTE := $(call stamp,ege_top,route,flow/ege_top/config.mk flow/scripts/top_drt_pre.tcl flow/scripts/top_drt_post.tcl \
   flow/scripts/top_guides.tcl,$(TOP_GRT))
-TOP_FINAL := $(call stamp,ege_top,final,flow/ege_top/config.mk flow/scripts/top_final_report_pre.tcl \
+TOP_FINAL := $(call stamp,ege_top,final,flow/ege_top/config.mk flow/scripts/top_final_report_pre.tcl flow/scripts/top_vt_swap.tcl \
   $(FLOW_BUILD)/ege_slice/results/6_final.gds,$(TOP_ROUTE))
 
 TOP_RESULTS := $(FLOW_BUILD)/ege_top/results
