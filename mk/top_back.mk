@@ -10,7 +10,8 @@ TOP_GRT := $(call stamp,ege_top,grt,flow/ege_top/config.mk \
   $(addprefix flow/scripts/,top_global_route.tcl top_grt_pre.tcl top_grt_post.tcl top_hold_cells.tcl top_areas.tcl),$(TOP_CTS))
 TOP_ROUTE := $(call stamp,ege_top,route,flow/ege_top/config.mk flow/scripts/top_drt_pre.tcl flow/scripts/top_drt_post.tcl \
   flow/scripts/top_guides.tcl,$(TOP_GRT))
-TOP_FINAL := $(call stamp,ege_top,final,flow/ege_top/config.mk flow/scripts/top_final_report_pre.tcl flow/scripts/top_vt_swap.tcl \
+TOP_FINAL := $(call stamp,ege_top,final,flow/ege_top/config.mk flow/scripts/top_final_report_pre.tcl \
+  flow/scripts/top_vt_eco.tcl flow/scripts/top_vt_swap.tcl \
   $(FLOW_BUILD)/ege_slice/results/6_final.gds,$(TOP_ROUTE))
 
 TOP_RESULTS := $(FLOW_BUILD)/ege_top/results
@@ -43,10 +44,15 @@ $(TOP_ROUTE): $(TOP_GRT)
 	$(call orfs,ege_top) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(@D) && touch $@
 
-# The GDS merges the slice's own GDS, so it follows that file's content.
+# The threshold-voltage ECO (top_vt_eco.tcl) takes the place of the
+# platform's fill step, which only copies the routed database. The GDS
+# merges the slice's own GDS, so it follows that file's content.
 $(TOP_FINAL): $(TOP_ROUTE)
 	rm -f $(FLOW_BUILD)/ege_top/stamps/final.*
-	$(call orfs,ege_top) do-finish
+	$(call orfs,ege_top) do-6_1_fill.sdc
+	$(call orfs,ege_top) VT_SWAP_INPUT=5_route.odb RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_vt_swap run
+	$(call orfs,ege_top) do-6_final.sdc do-6_report elapsed
 	$(call orfs,ege_top) do-gds
 	mkdir -p $(@D) && touch $@
 

@@ -1,0 +1,56 @@
+# Threshold-voltage ECO on the routed top, written as 6_1_fill.odb
+# Setup, slew and hold on the routed top's own extraction, by swaps that
+# keep every cell's outline and pins, so the wires stay as routed. The
+# constraints are the project's SDC with the port budgets on the built tree,
+# as sign-off reads them; the SDC that the flow writes gave a TNS of -1.4 ns
+# on top_r14 where sign-off read -6.4 ns.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] top_vt_swap.tcl]
+read_db $::env(RESULTS_DIR)/$::env(VT_SWAP_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Parasitics
+set spef $::env(OBJECTS_DIR)/vt_swap.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [[$inst getMaster] getName]
+}
+vt_report_corners before
+vt_repair $::env(SETUP_SLACK_MARGIN) 5.0 8
+vt_report_corners after
+
+# swaps and threshold-voltage share
+set stream [open $::env(REPORTS_DIR)/vt_swap.rpt w]
+set swapped 0
+set cells 0
+set fastest 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$before([$inst getName]) ne $master} {
+    puts $stream "[$inst getName] $before([$inst getName]) $master"
+    incr swapped
+  }
+  if {[[$inst getMaster] getType] eq "CORE" && [regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+    incr cells
+    if {$vt eq "SL"} {
+      incr fastest
+    }
+  }
+}
+close $stream
+utl::info FLW 1111 [format "%d cells changed threshold voltage (vt_swap.rpt); SLVT %d of %d logic cells" \
+  $swapped $fastest $cells]
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
