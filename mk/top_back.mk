@@ -74,14 +74,13 @@ $(TOP_ROUTE_REPORT): $(TOP_FINAL)
 	touch $@
 
 # ECO on the routed top
-# Repair of slew, setup and hold on the extracted routed top, then a detailed
-# route of only the nets that the repair touched, every other wire kept, in
-# a folder of its own that starts from the routed database. Its final views
-# then take the place of the top's. It joins make signoff once a whole
-# sign-off run has been made on its result.
+# Slew repair on the extracted routed top, then a detailed route of only the
+# nets that the repair touched, every other wire kept, in a folder of its own
+# that starts from the routed database, and the threshold-voltage ECO on the
+# result. Its final views then take the place of the top's.
 TOP_ECO_DIR := $(FLOW_BUILD)/ege_top_eco
 TOP_ECO := $(call stamp,ege_top,eco,flow/ege_top/config.mk constraints/ege_top.sdc \
-  $(addprefix flow/scripts/,top_eco.tcl top_hold_cells.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl),$(TOP_FINAL))
+  $(addprefix flow/scripts/,top_eco.tcl top_vt_eco.tcl top_vt_swap.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl),$(TOP_FINAL))
 
 define orfs_eco
 mkdir -p $(TOP_ECO_DIR) && cd $(TOP_ECO_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
@@ -105,7 +104,9 @@ $(TOP_ECO): $(TOP_FINAL)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/4_cts.sdc $(TOP_ECO_DIR)/results/
 	$(orfs_eco) ECO_STEP=repair RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_repair run
 	$(orfs_eco) ECO_STEP=route RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_route run
-	$(orfs_eco) do-6_report do-6_final.sdc
+	$(orfs_eco) do-6_1_fill.sdc
+	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_swap run
+	$(orfs_eco) do-6_final.sdc do-6_report
 	$(orfs_eco) do-gds
 	$(orfs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=slow RUN_LOG_NAME_STEM=route_report_slow run
 	$(orfs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=typical CORNER=TC RUN_LOG_NAME_STEM=route_report_typical run

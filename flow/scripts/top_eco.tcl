@@ -1,7 +1,8 @@
-# Timing ECO on the routed top, in two sessions (ECO_STEP = repair, then route)
+# Slew ECO on the routed top, in two sessions (ECO_STEP = repair, then route)
+# Setup and hold are left to the threshold-voltage swaps of the final report
+# (top_vt_swap.tcl), which need no new wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] top_areas.tcl]
-source [file join [file dirname [info script]] top_hold_cells.tcl]
 
 # setup and hold at each corner, slew and capacitance violations
 proc report_corners {when} {
@@ -92,7 +93,15 @@ if {$::env(ECO_STEP) eq "repair"} {
   global_route -start_incremental
 
   # Slew and capacitance
-  log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  # A small margin on the extracted wires, so that only the nets that
+  # sign-off would judge over the limit get new cells. The scan flops may
+  # take a larger size here: an input register at the west pins drives its
+  # lane inverter and the next flop's SI some 30 um away, up to 427 ps of
+  # slew at its QN on top_r14 with a buffer already on the net.
+  set flop_sizes [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
+  unset_dont_use $flop_sizes
+  log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
+  set_dont_use $flop_sizes
   report_corners "slew repair"
 
   # Crossing drivers
@@ -106,12 +115,13 @@ if {$::env(ECO_STEP) eq "repair"} {
   set text [read $stream]
   close $stream
   set upsized 0
-  foreach {line pin} [regexp -all -inline -line {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  foreach {line name} [regexp -all -inline -line {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      utl::error FLW 1109 "slew report names $name, which is no pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach other [[$iterm getNet] getITerms] {
       if {![$other isOutputSignal]} continue
       set driver [$other getInst]
@@ -123,54 +133,6 @@ if {$::env(ECO_STEP) eq "repair"} {
   }
   utl::info FLW 1105 "$upsized buffers that drive a pin over the slew limit became BUFx8"
   report_corners "crossing drivers"
-
-  # Hold cells on paths that miss setup, stepped down while their pins keep
-  # 5 ps of hold slack at every corner, the margin that flat timing takes
-  # from hold inside a block (top_hold_cells.tcl)
-  hold_step_down 5.0
-  report_corners "hold cells out"
-
-  # Setup, sizing before buffering
-  # Buffer removal stays off because it would take the channel repeaters.
-  log_cmd repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-  report_corners "setup sizing"
-  log_cmd repair_timing -setup -skip_buffer_removal \
-    -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-  report_corners "setup"
-
-  # Hold with the platform's delay cells, as after the tree
-  # held off the input ports' own nets, as after the tree (top_cts_post.tcl)
-  set hold_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-  set port_nets {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend port_nets $net
-    }
-  }
-  unset_dont_use $hold_cells
-  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  foreach net $port_nets {
-    $net setDoNotTouch 0
-  }
-  report_corners "hold"
-
-  # The hold repair leaves a few endpoints in every round (RSZ-0064). Each
-  # one with setup slack to spare gets a delay cell in front of its pin.
-  set hold_delay [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
-  set mended 0
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
-                  -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[$pin is_top_level_port] || [get_property $pin slack_max] < 100} continue
-    insert_buffer -buffer_cell $hold_delay -load_pins $pin -buffer_name eco_hold_$mended -net_name eco_hold_$mended
-    incr mended
-  }
-  utl::info FLW 1101 "$mended hold endpoints given a delay cell"
-  set_dont_use $hold_cells
-  report_corners repaired
 
   # Legalization
   # New and resized cells join their area first and are the only ones to
@@ -367,6 +329,6 @@ if {$::env(ECO_STEP) eq "route"} {
   check_placement
   global_connect
   report_design_area
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
 }
