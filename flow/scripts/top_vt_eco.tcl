@@ -27,8 +27,14 @@ set_propagated_clock [all_clocks]
 foreach inst [$block getInsts] {
   set before([$inst getName]) [[$inst getMaster] getName]
 }
+# The slices' Liberty views time a crossing through their lanes more
+# kindly than flat timing with the coupling between the levels does: on
+# top_r14v the R stations' west-to-mid hop kept +66.3 ps here and -37.2 ps
+# flat, and scan_in[3] into slice 0 +39.0 and -29.7 ps. Paths through the
+# slices' pins are therefore swapped to 110 ps of setup slack.
+set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == ege_slice" *]]
 vt_report_corners before
-vt_repair $::env(SETUP_SLACK_MARGIN) 5.0 8
+vt_repair $::env(SETUP_SLACK_MARGIN) 5.0 8 $slice_pins 110.0
 vt_report_corners after
 
 # swaps and threshold-voltage share

@@ -47,9 +47,10 @@ proc output_slack {inst min_max} {
 }
 
 # Data-path cells of each path that misses, slowest stage first
-proc failing_paths {path_delay slack_max} {
+proc failing_paths {path_delay slack_max {through {}}} {
   set paths {}
-  foreach path [find_timing_paths -path_delay $path_delay -slack_max $slack_max \
+  set options [expr {[llength $through] ? [list -through $through] : {}}]
+  foreach path [find_timing_paths -path_delay $path_delay -slack_max $slack_max {*}$options \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set previous {}
     set stages {}
@@ -143,27 +144,48 @@ proc slew_drivers {} {
   return $drivers
 }
 
+# Worst and total slack from the paths themselves. After a round of swaps
+# sta::worst_slack read -3,526 ps on top_r14 where every reported path met
+# setup, so the figures here come from find_timing_paths.
+proc path_slack {min_max args} {
+  set worst 1e9
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $min_max -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0 {*}$args] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  foreach path [find_timing_paths -path_delay $min_max -group_path_count 1 {*}$args] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return [list $worst $total]
+}
+
 # setup and hold at each corner, and the slew pins
 proc vt_report_corners {when} {
   foreach corner $::env(CORNERS) {
+    lassign [path_slack max -corner $corner] setup setup_total
+    lassign [path_slack min -corner $corner] hold hold_total
     utl::report [format "%-8s %-4s setup WNS %7.1f TNS %9.1f  hold WNS %6.1f TNS %8.1f" $when $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+      $setup $setup_total $hold $hold_total]
   }
   utl::report [format "%-8s max slew violations %d" $when [sta::max_slew_violation_count]]
 }
 
-# Setup first, a few cells a path at a time, then slew, then hold
-proc vt_repair {setup_margin hold_margin rounds} {
+# Setup first, a few cells a path at a time, then the paths through the
+# slices' pins to a margin of their own, then slew, then hold
+proc vt_repair {setup_margin hold_margin rounds boundary_pins boundary_margin} {
   set swaps 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set paths [failing_paths max $setup_margin]
-    if {![llength $paths]} break
-    lassign [vt_round faster $paths 2 $hold_margin] kept undone
-    incr swaps $kept
-    utl::report [format "setup round %d: %d paths, %d cells a step faster, %d taken back; WNS %.1f TNS %.1f hold WNS %.1f" \
-      $round [llength $paths] $kept $undone [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-    if {!$kept} break
+  foreach {name margin through} [list setup $setup_margin {} boundary $boundary_margin $boundary_pins] {
+    for {set round 1} {$round <= $rounds} {incr round} {
+      set paths [failing_paths max $margin $through]
+      if {![llength $paths]} break
+      lassign [vt_round faster $paths 2 $hold_margin] kept undone
+      incr swaps $kept
+      lassign [path_slack max] setup setup_total
+      utl::report [format "%s round %d: %d paths, %d cells a step faster, %d taken back; WNS %.1f TNS %.1f hold WNS %.1f" \
+        $name $round [llength $paths] $kept $undone $setup $setup_total [lindex [path_slack min] 0]]
+      if {!$kept} break
+    }
   }
   for {set round 1} {$round <= 2} {incr round} {
     set drivers [slew_drivers]
@@ -180,7 +202,7 @@ proc vt_repair {setup_margin hold_margin rounds} {
     lassign [vt_round slower $paths 2 $setup_margin] kept undone
     incr swaps $kept
     utl::report [format "hold round %d: %d paths, %d cells a step slower, %d taken back; hold WNS %.1f setup WNS %.1f" \
-      $round [llength $paths] $kept $undone [sta::worst_slack -min] [sta::worst_slack -max]]
+      $round [llength $paths] $kept $undone [lindex [path_slack min] 0] [lindex [path_slack max] 0]]
     if {!$kept} break
   }
   return $swaps
