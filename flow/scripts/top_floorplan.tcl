@@ -47,19 +47,8 @@ proc station_region {name low high patterns} {
 set channel_3_4 [expr {$west_block + 4 * $slice_width + 3 * $channel}]
 set channel_4_5 [expr {$west_block + 5 * $slice_width + 4 * $channel}]
 set east_block [expr {$west_block + 8 * $slice_width + 7 * $channel}]
-set ar_station_west 20.304
 station_region west_block 0 $west_block \
-  {u_r_west_* u_index_port u_steer u_resolve u_tables u_ring_master u_core_reset u_ring_reset}
-
-# AR west stations
-# Their inputs come from the slice side and their outputs go to the AXI
-# pins, so global placement can put a station at either end of the west
-# block. On top_r14 it put stations 4 and 5 against the pins, where the R
-# stations' first registers already stand, and 184 route markers followed.
-# This region keeps them on the slice side during global placement only,
-# since the detailed placer cannot legalize a region inside another one
-# (DPL-0017). top_global_place_post.tcl hands them back to the west block.
-station_region west_ar_stations $ar_station_west $west_block {u_ar_west_*}
+  {u_r_west_* u_ar_west_* u_index_port u_steer u_resolve u_tables u_ring_master u_core_reset u_ring_reset}
 station_region channel_3_4 $channel_3_4 [expr {$channel_3_4 + $channel}] {u_r_mid_* u_ar_mid_* u_ch34_reset}
 station_region channel_4_5 $channel_4_5 [expr {$channel_4_5 + $channel}] {u_tile_mid_* u_ch45_reset}
 station_region east_block $east_block [ord::dbu_to_microns [$die xMax]] {u_tile_east_* u_east_reset}

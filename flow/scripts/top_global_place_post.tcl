@@ -13,23 +13,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 960 "$freed port cells free to legalize"
-
-# AR west stations back into the west block's region
-set block [ord::get_db_block]
-set stations [$block findGroup west_ar_stations]
-if {$stations eq "NULL"} {
-  utl::error FLW 968 "no region west_ar_stations to hand back"
-}
-set west [$block findGroup west_block]
-set members [$stations getInsts]
-foreach inst $members {
-  $stations removeInst $inst
-  $west addInst $inst
-}
-set region [$stations getRegion]
-odb::dbGroup_destroy $stations
-odb::dbRegion_destroy $region
-utl::info FLW 969 "[llength $members] AR west station cells handed back to the west block"
 settle_cells
 source [file join [file dirname [info script]] top_scan_stitch.tcl]
 settle_cells
