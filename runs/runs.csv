@@ -29,3 +29,5 @@ top_r12,ege_top,release run: make signoff from a clean checkout at f660062 (port
 top_r12e,ege_top,ECO on top_r12: delay cells stepped down by hold slack (441); setup and hold repair (1182 cells changed); 2388 nets rerouted with the others kept (6 passes); no sign-off (routed timing; slow corner),-34.7,-8539.6,25.9,,2482,,,top_r12.rst
 top_r13,ege_top,top_r12's placement at 883e525: crossing guides back on their tracks' gcell rows before detailed routing; unneeded hold cells taken out after the tree; hold cells on setup-failing paths stepped down at global route; one channel tap buffer back; detailed route 6 passes; no sign-off (routed timing; slow corner),-27.8,-5909.5,17.7,12043,324,,,top_r13.rst
 top_r14,ege_top,from the floorplan at 0d2f705: top_r13's changes with BUFx8 repeaters and M9 straps centred on the bumps; detailed route 6 passes; whole sign-off (routed timing; slow corner),-67.7,-6397.8,27.4,12025,316,,,top_r13.rst
+top_r14v,ege_top,top_r14's routed database through the threshold-voltage stage at 3303179 (164 swaps; no wire changed); sign-off --only parasitics slack electrical: every slack item passes (+10.1 ps setup at SS; +9.3 ps hold at FF); flat setup -37.2 ps (routed timing; slow corner),10.1,0.0,34.5,,316,,,top_r15.rst
+top_r15,ege_top,from the floorplan at 4ba3c86: AR west stations in a region of their own for global placement; detailed route 6 passes (3296 markers inside the west block); threshold-voltage stage (398 swaps); no sign-off; region taken out again (routed timing; slow corner),10.5,0.0,22.5,12221,3740,,,top_r15.rst
