@@ -50,8 +50,10 @@ $(TOP_ROUTE): $(TOP_GRT)
 $(TOP_FINAL): $(TOP_ROUTE)
 	rm -f $(FLOW_BUILD)/ege_top/stamps/final.*
 	$(call orfs,ege_top) do-6_1_fill.sdc
-	$(call orfs,ege_top) VT_SWAP_INPUT=5_route.odb RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl \
+	$(call orfs,ege_top) VT_SWAP_INPUT=5_route.odb VT_SWAP_STEP=choose RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_1_vt_swap run
+	$(call orfs,ege_top) VT_SWAP_INPUT=5_route.odb VT_SWAP_STEP=apply RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_vt_apply run
 	$(call orfs,ege_top) do-6_final.sdc do-6_report elapsed
 	$(call orfs,ege_top) do-gds
 	mkdir -p $(@D) && touch $@
@@ -105,7 +107,8 @@ $(TOP_ECO): $(TOP_FINAL)
 	$(orfs_eco) ECO_STEP=repair RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_repair run
 	$(orfs_eco) ECO_STEP=route RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_route run
 	$(orfs_eco) do-6_1_fill.sdc
-	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_swap run
+	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb VT_SWAP_STEP=choose RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_swap run
+	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb VT_SWAP_STEP=apply RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_apply run
 	$(orfs_eco) do-6_final.sdc do-6_report
 	$(orfs_eco) do-gds
 	$(orfs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=slow RUN_LOG_NAME_STEM=route_report_slow run

@@ -4,12 +4,41 @@
 # constraints are the project's SDC with the port budgets on the built tree,
 # as sign-off reads them; the SDC that the flow writes gave a TNS of -1.4 ns
 # on top_r14 where sign-off read -6.4 ns.
+#
+# Two sessions (VT_SWAP_STEP = choose, then apply). Extraction re-encodes
+# the routed wires, and written back that way they lost the router's
+# minimum-area patches (four M2 wires of top_r14f missing from its GDS), so
+# the swaps are chosen on an extracted copy and applied to the routed
+# database as it was read.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] top_vt_swap.tcl]
 read_db $::env(RESULTS_DIR)/$::env(VT_SWAP_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+set swap_list $::env(RESULTS_DIR)/6_1_vt_swaps.txt
+
+if {$::env(VT_SWAP_STEP) eq "apply"} {
+  set stream [open $swap_list]
+  set applied 0
+  foreach line [split [read $stream] \n] {
+    if {$line eq ""} continue
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      utl::error FLW 1114 "swap list names $name as $from, which the database does not hold"
+    }
+    vt_swap_master $inst $to
+    incr applied
+  }
+  close $stream
+  utl::info FLW 1115 "$applied threshold-voltage swaps applied"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+if {$::env(VT_SWAP_STEP) ne "choose"} {
+  error "VT_SWAP_STEP must be choose or apply, not '$::env(VT_SWAP_STEP)'"
+}
 
 # Parasitics
 set spef $::env(OBJECTS_DIR)/vt_swap.spef
@@ -38,14 +67,14 @@ vt_repair $::env(SETUP_SLACK_MARGIN) 5.0 8 $slice_pins 110.0
 vt_report_corners after
 
 # swaps and threshold-voltage share
-set stream [open $::env(REPORTS_DIR)/vt_swap.rpt w]
+set stream [open $swap_list w]
 set swapped 0
 set cells 0
 set fastest 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$before([$inst getName]) ne $master} {
-    puts $stream "[$inst getName] $before([$inst getName]) $master"
+    puts $stream [list [$inst getName] $before([$inst getName]) $master]
     incr swapped
   }
   if {[[$inst getMaster] getType] eq "CORE" && [regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
@@ -56,7 +85,5 @@ foreach inst [$block getInsts] {
   }
 }
 close $stream
-utl::info FLW 1111 [format "%d cells changed threshold voltage (vt_swap.rpt); SLVT %d of %d logic cells" \
+utl::info FLW 1111 [format "%d cells to change threshold voltage (6_1_vt_swaps.txt); SLVT %d of %d logic cells" \
   $swapped $fastest $cells]
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
