@@ -181,7 +181,7 @@ is one of the top's own chains on its way back west, which leads forward to
 a single scan input. Every other net is a bus net. The table is its run on
 the routed top of run ``top_r14`` (commit ``0d2f705``), with the figures of
 ``top_r12`` (the release run, commit ``f660062``) in the last two columns.
-The threshold-voltage stage of ``top_r14f`` changes no wire, so the table
+The threshold-voltage stage of ``top_r14g`` changes no wire, so the table
 holds for it.
 
 =====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ==========  =========

@@ -31,3 +31,6 @@ top_r13,ege_top,top_r12's placement at 883e525: crossing guides back on their tr
 top_r14,ege_top,from the floorplan at 0d2f705: top_r13's changes with BUFx8 repeaters and M9 straps centred on the bumps; detailed route 6 passes; whole sign-off (routed timing; slow corner),-67.7,-6397.8,27.4,12025,316,,,top_r13.rst
 top_r14v,ege_top,top_r14's routed database through the threshold-voltage stage at 3303179 (164 swaps; no wire changed); sign-off --only parasitics slack electrical: every slack item passes (+10.1 ps setup at SS; +9.3 ps hold at FF); flat setup -37.2 ps (routed timing; slow corner),10.1,0.0,34.5,,316,,,top_r15.rst
 top_r15,ege_top,from the floorplan at 4ba3c86: AR west stations in a region of their own for global placement; detailed route 6 passes (3296 markers inside the west block); threshold-voltage stage (398 swaps); no sign-off; region taken out again (routed timing; slow corner),10.5,0.0,22.5,12221,3740,,,top_r15.rst
+top_r14e,ege_top,top_r14's routed database through the slew ECO (53 cells new or resized; 235 nets routed with the others held) and the threshold-voltage stage at 3be7709; whole sign-off stopped after routing: slack 36 of 36; 8/14/29 slew pins; 42143 checker markers (routed timing; slow corner),10.1,0.0,24.6,,46,,,top_r15.rst
+top_r14f,ege_top,top_r14's routed database through make top-final's steps at 3be7709 (347 swaps written on the extracted database); whole sign-off stopped after routing: slack 36 of 36; 63/51/73 slew pins; 42136 checker markers from the re-encoded wires (routed timing; slow corner),10.1,0.0,24.6,,316,,,top_r15.rst
+top_r14g,ege_top,top_r14's routed database through make top-final's steps at 645d805 (347 swaps chosen on an extracted copy and applied to the routed database); whole sign-off: SIGNOFF OPEN with 25 passed (slack 36 of 36); open routing (362 markers) drc lvs (36 shorts) electrical (63/51/73 slew pins); flat setup -15.7 ps (routed timing; slow corner),9.4,0.0,24.6,,316,,,top_r15.rst

@@ -33,11 +33,11 @@ ege_top,core_area_um2,160216
 ege_top,die_area_um2,160692
 ege_top,excepted_endpoints,272
 ege_top,exceptions,9
-ege_top,hold_slack_ns,-0.000764
+ege_top,hold_slack_ns,0.009263
 ege_top,max_delays_ns,5.888
 ege_top,period_ns,0.888
-ege_top,power_mw,460.871
-ege_top,setup_slack_ns,-0.067726
+ege_top,power_mw,460.914
+ege_top,setup_slack_ns,0.009436
 ege_top,synth_cells,42965
 ege_top,timed_endpoints,46842
 ege_top,wire_length_um,1.22475e+06

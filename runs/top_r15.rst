@@ -204,6 +204,85 @@ coupling between the levels read -15.7 ps of setup at SS on one endpoint
 and met hold; every scan chain flushed. The route step holds every kept
 net's wire as special wiring and attaches the wire again afterwards, and
 the minimum-area and corner markers say that the restored wires no longer
-meet those rules where the router had met them. The cause inside the step
-was not traced. The ECO therefore stays out of ``make signoff``, and
-``top_r14e`` is not a top of record.
+meet those rules where the router had met them. ``top_r14f`` below shows
+that the extraction before the repair, not the route, does this. The ECO
+stays out of ``make signoff``, and ``top_r14e`` is not a top of record.
+
+top_r14f: the extraction re-encodes the wires
+---------------------------------------------
+
+``top_r14f`` is ``top_r14``'s routed database through ``make top-final``'s
+steps at commit ``3be7709``, where the threshold-voltage stage wrote the
+database that it had extracted. It changed no wire and no placement, only
+347 cells' flavors, and yet its whole sign-off (stopped after the routing
+group, 36 minutes) read 42,136 checker markers, as many as ``top_r14e``,
+and lvs found four M2 wires of the database missing from the GDS
+(``net7717`` at 9.114, 93.267 um among them; ``top_r14``'s lvs had passed
+that item). The final DEF shows why. ``top_r14`` writes ``net7717`` as::
+
+    + ROUTED M2 ( 9117 93267 0 ) ( 9120 * )
+      NEW M2 ( 9120 93267 ) ( 9369 * )
+      ...
+      NEW M2 ( 9369 93735 ) RECT ( -23 -9 0 9 )  ;
+
+and ``top_r14f`` as one path without the ``RECT``::
+
+    + ROUTED M1 ( 9369 93735 ) VIA12 VIA23 ( * 93267 ) VIA23 ( 9120 * ) ( 9117 * 0 ) ;
+
+The extraction reorders each net's wire in the database, and written back
+that way the router's minimum-area patches are gone. The stage now runs in
+two sessions: it chooses the swaps on an extracted copy and writes them to
+``6_1_vt_swaps.txt``, and a second session applies them to the routed
+database as read. The ECO's repair step extracts and writes its database
+in the same way, which explains ``top_r14e``'s markers and likely the route
+violations that every earlier ECO added (``top_r12e``: 813 to 2,482); it
+was not changed in this session.
+
+
+top_r14g: the top of record
+---------------------------
+
+``top_r14g`` is ``top_r14``'s routed database through ``make top-final``'s
+steps at commit ``645d805``: the same 347 swaps as ``top_r14f``, chosen on
+an extracted copy and applied to the routed database as read. Its final
+DEF writes every wire as ``top_r14`` does. Whole sign-off (``signoff run
+signoff/ege_top.toml --record -j 8``, working tree at ``645d805`` with
+``slice_r5``)::
+
+    SIGNOFF OPEN ege_top (not signed off): 25 passed; open: routing, drc,
+    lvs, electrical
+
+=======================  ================  ================
+group                    ``top_r14``       ``top_r14g``
+=======================  ================  ================
+slack                    -67.7 / -0.8 ps   +9.4 / +9.3 ps
+electrical (SS/TT/FF)    141 / 63 / 74     63 / 51 / 73
+routing                  362 markers       362 markers
+lvs                      36 shorts         36 shorts
+drc                      5 items, 21       5 items, 21
+ir (VDD / VSS)           1.77% / 1.99%     1.77% / 1.99%
+=======================  ================  ================
+
+The project's checks on it: every scan chain flushes (``make scan-flush``),
+SLVT 25.2% of the top's cells (15,445 of 61,193) and channels of 11.664 um
+pass (``make check-slvt``, ``make check-channels``), and the summed drop
+passes (``make check-ir-sum``: VDD 0.82 + 1.77 = 2.58%, VSS 0.80 + 1.99 =
+2.79%). Flat timing with the coupling between the levels (``scripts/flat_timing/run.sh``
+on ``top_r14g``'s netlist with ``top_r14``'s coupled extraction, whose wires
+are the same) reads -15.7 ps of setup at SS in func on one endpoint,
+``scan_in[3]`` into slice 0's chain (+39.0 ps in the top's own view), and
++5.3 ps of hold at FF; shift meets setup by 196.6 ps. The R stations'
+west-to-mid hops, -91.1 ps on ``top_r14``, now meet.
+
+What was not done
+-----------------
+
+- No ``make signoff`` from a clean checkout on these commits, and no hand-off
+  views of ``top_r14g``; release 1.0 stays ``top_r12``.
+- The slew ECO's repair step still extracts and writes the same database,
+  so its route cannot be judged until that is split as the
+  threshold-voltage stage now is.
+- The pin access beside AR station 5 and R station 4 and the 14 shared
+  reserved tracks at y = 9.8 to 10.2 um are as on ``top_r14``.
+- The flavor swaps cannot fix the two slew classes left (the west pins'
+  input registers and the east block's scan enable); both need new cells.

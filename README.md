@@ -16,8 +16,9 @@ with shared logic at the west end (`ege_top`), built in ASAP7 at 1.125 GHz
 The pictures are the routed slice of run `slice_r5` (90.72 x 181.44 um): the
 directory banks in the north corners, the staging halves in the south corners,
 and the lanes across the middle on M6; and the routed top of run `top_r14`
-(881.712 x 182.25 um), the top of record, whose crossings run over the
-slices on M6 between the repeaters in the channels.
+(881.712 x 182.25 um), whose crossings run over the slices on M6 between
+the repeaters in the channels. The top of record, `top_r14g`, is the same
+layout with other cell flavors.
 
 **Status: release 1.0, the slice signed off, the top not.** Release 1.0 is
 commit `f660062`. `make signoff` ran whole from a clean checkout of it, its
@@ -34,21 +35,22 @@ figures) and routing, ir, drc, lvs, slack and electrical failed. Of the
 project's checks, physical checks, scan flush, views and their read-back,
 four-state, latency and the proof pass, and flat timing fails.
 
-**Top of record since release 1.0: `top_r14`** (commit `0d2f705`,
-`runs/top_r13.rst`), built in the working tree from the floorplan on the
-same RTL and slice, and signed off whole there (`--record`): SIGNOFF FAIL
-with 23 groups passed, ir failed only because its pending row had nothing
-left to excuse (VDD 1.77%, VSS 1.99%; the row is gone), and routing, drc,
-lvs, slack and electrical open. Against `top_r12`: setup -115.4 to -67.7 ps,
-hold +5.3 to -0.8 ps (2 endpoints), router markers 1,229 to 362, LVS shorts
-171 to 36, drc items 8 to 5, flat setup -133.6 to -91.1 ps. Its changes:
-each crossing wire's guides back on its track's gcell row before detailed
-routing (global routing had moved 1,916 of 5,219 away), BUFx8 repeaters,
-M9 straps centred on the bumps, hold cells on setup-failing paths stepped
-down at global route, hold cells that the repair did not need taken out,
-and one channel tap buffer back. No `make signoff` from a clean checkout
-has been run on it, and the hand-off views in `doc/integration.rst` are
-still release 1.0's.
+**Top of record since release 1.0: `top_r14g`** (`runs/top_r15.rst`),
+`top_r14`'s routed database (commit `0d2f705`, `runs/top_r13.rst`) through
+the top's final steps as committed at `645d805`, whose new first step swaps
+cells between their R, L and SL flavors on the routed top's own extraction
+(`flow/scripts/top_vt_eco.tcl`). A swap keeps each cell's outline and pins,
+so no wire changed. Signed off whole in the working tree (`--record`):
+SIGNOFF OPEN with 25 groups passed and routing, drc, lvs and electrical open, each under its pending row. Against `top_r14`: setup -67.7 to +9.4 ps and hold -0.8 to
++9.3 ps at sign-off (the slack group passes, and its pending row is
+gone), slew pins at SS 141 to 63, flat setup -91.1 to -15.7 ps;
+routing, drc and lvs are `top_r14`'s. `top_r14`'s changes against
+`top_r12`: each crossing wire's guides back on its track's gcell row before
+detailed routing, BUFx8 repeaters, M9 straps centred on the bumps, hold
+cells on setup-failing paths stepped down at global route, unneeded hold
+cells taken out, and one channel tap buffer back. No `make signoff` from a
+clean checkout has been run on these commits, and the hand-off views in
+`doc/integration.rst` are still release 1.0's.
 
 The RTL was frozen at commit `450c89d`. One change at the top level has been
 made since, in commit `1d1672e`. The top's stations and table registers load
@@ -58,30 +60,34 @@ to 118 ps late in the clock tree and spread the top's port registers 79.0 ps
 because the table read into the resolve stage missed setup by 24.8 ps at SS.
 No port's cycle timing changed, and the slice's RTL is as frozen. The commits
 after `f660062` add bench checks, proofs and documents, and the flow changes
-of `top_r13` and `top_r14`; none changes the RTL.
+of `top_r13` to `top_r15`; none changes the RTL.
 
-Open on `top_r14`, each with its row in `signoff/pending`:
+Open on `top_r14g`, each with its row in `signoff/pending`:
 
-- Top timing: -67.7 ps of setup at SS on 487 endpoints, led by the head
-  table's select (`u_index_port/head_table[5]` into `u_resolve`) through
-  four BUFx2 in a row across the west block, which the repair judges on the
-  placement's wire estimates; -0.8 ps of hold at FF on two endpoints inside
-  `u_resolve`, captured on a branch of the west tree 74 ps after the
-  launching one; 141 slew pins at SS, 63 at TT and 74 at FF. No ECO was run
-  on this top.
+- Slew: 63 pins over the 320 ps limit at SS, 51 at TT and 73 at FF. The
+  scan enable of the east block is one BUFx24 for 91 SE pins behind 78 um
+  of M2 to M4 (363 ps at FF), and the west pins' input registers (SDFHx1)
+  drive their lane inverter and the next flop's SI about 30 um away (421 ps
+  at SS). The flavor swaps cannot reach either. The slew ECO (`make
+  top-eco`) repaired most of them on `top_r14` (`top_r14e`: 8 pins at SS),
+  but it writes back the database that it extracted, whose re-encoded wires
+  lost the router's minimum-area patches (42,143 checker markers), so it is
+  not part of `make signoff`.
 - Top routing: 316 detailed-route violations after six passes, 227 of the
   router's markers within 5 um of the west edge, 184 of them at y = 115 to
   120 um beside AR station 5 and R station 4, whose cells the placer put
-  against the AXI pins of ports 4 and 5 (the other AR stations stand 20 um
-  and more inside); 362 markers at sign-off, 72 of them M6 shorts on 14
-  reserved tracks shared by two crossings in too-full gcell rows, none with
-  a slice supply strap; 36 LVS shorts; 5 drc rule items with 21 markers.
-  Global routing was started with 12,025 overflow, not zero.
-- Flat timing, with the coupling between the levels: -91.1 ps of setup at
-  SS on the R stations' west-to-mid hops through the slices' lanes, where
-  the launching register and an INVx1 drive long wires in the west block
-  (about 195 and 243 ps on `top_r13`); hold -0.8 ps at FF, the top's own
-  miss.
+  against the AXI pins of ports 4 and 5; 362 markers at sign-off, 72 of
+  them M6 shorts on 14 reserved tracks shared by two crossings in too-full
+  gcell rows; 36 LVS shorts; 5 drc rule items with 21 markers. A region that
+  kept the AR stations on the slice side (`top_r15`) cleared the pins'
+  first 5 um but jammed the block's interior (3,740 violations), and was
+  taken out again. Global routing was started with 12,025 overflow, not
+  zero.
+- Flat timing, with the coupling between the levels: -15.7 ps of setup at
+  SS on one endpoint, `scan_in[3]` into slice 0's chain. The slices'
+  Liberty views time paths through the slices up to about 100 ps more
+  kindly than flat timing does, and the flavor swaps bring such paths to
+  110 ps at the top only where a cell on them has a faster flavor left.
 - One mutant survives the top's mutants group: `clk` inverted at the clock
   gate of entry 2 of slice 0's row queue, which then loads half a cycle
   early. `make formal-rowq` proves by k-induction that the row queue's
@@ -100,29 +106,30 @@ Open on `top_r14`, each with its row in `signoff/pending`:
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at. The runs are
-recorded in `runs/`. The figures of `top_r14` are those of its whole
+recorded in `runs/`. The figures of `top_r14g` are those of its whole
 sign-off and of the project checks run on it in the working tree at commit
-`0d2f705`; those of `top_r12`, release 1.0's `make signoff` at `f660062`; the
+`645d805`, on `top_r14`'s routed database (`0d2f705`); those of `top_r12`,
+release 1.0's `make signoff` at `f660062`; the
 bench, coverage and mutant figures those of CI and of the whole sign-off
 runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +4.6 ps setup at SS (output path; +33.3 ps inside), +3.7 ps hold at FF, both modes met | `slice_r5`, sign-off at `bda52c6` |
-| Core clock, top | 888 ps | -67.7 ps setup at SS (487 endpoints), -0.8 ps hold at FF (2 endpoints), routed with 316 violations left (`top_r12`, release 1.0: -115.4 and +5.3 ps, 813 violations; `top_r13`, flow's report only: -27.8 and -6.5 ps, 324 violations) | `top_r14` sign-off at `0d2f705` |
+| Core clock, top | 888 ps | +9.4 ps setup at SS, +9.3 ps hold at FF, both modes, routed with 316 violations left (`top_r14` before the flavor swaps: -67.7 and -0.8 ps; `top_r12`, release 1.0: -115.4 and +5.3 ps, 813 violations) | `top_r14g` sign-off at `645d805` |
 | Registers across a slice boundary | within 30 ps | port registers within the 44.4 ps window at every corner (clocks group passes); at SS the top's registers beside slices 0, 4, 5 and 7 lie within the slices' own range or up to 19.3 ps after it, beside slice 3 up to 36.5 ps after it (743.8 to 761.4 ps against 652.2 to 724.9 ps; flow's extraction) | `top_r14` sign-off and route report (`runs/top_r13.rst`) |
 | Ring clock | 5 ns, asynchronous | met in the slice | `slice_r5` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
 | Slice cells | about 24,000 (estimate) | 42,143 placed after routing (36,801 at synthesis) | `slice_r5` |
-| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 61,193 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r14`, `make check-slvt` |
+| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 61,193 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r14g`, `make check-slvt` |
 | Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.3% | `make check-util` (`slice_r5`) |
-| SLVT share | at most 35% of cells | 17.4% (slice), 24.9% (top), 18.6% overall | `make check-slvt` (`slice_r5`, `top_r14`) |
-| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r14`) |
+| SLVT share | at most 35% of cells | 17.4% (slice), 25.2% (top, 15,445 of 61,193), 18.6% overall | `make check-slvt` (`slice_r5`, `top_r14g`) |
+| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r14g`) |
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
 | Reserved M6 tracks | empty in the routed slice, supplies included | 0 of 8,890 M6 shapes too close | `make check-reserved` (`slice_r5`) |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.77% VDD and 1.99% VSS (`top_r12`: 1.79% and 2.05%); sums 2.58% and 2.79% | `slice_r5` sign-off, `top_r14` sign-off, `make check-ir-sum` |
-| Flat timing, both modes | met with extracted parasitics | -91.1 ps setup at SS in func, -0.8 ps hold at FF in both modes, shift setup met, with the coupling between the levels on the reserved M6 tracks (`top_r12`: -133.6 ps setup, hold met; `top_r13`: -109.8 and -6.5 ps) | `make flat-timing` on `top_r14` with `slice_r5` |
-| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r14`) |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.77% VDD and 1.99% VSS (`top_r14`: 1.77% and 1.99%); sums 2.58% and 2.79% | `slice_r5` sign-off, `top_r14g` sign-off, `make check-ir-sum` |
+| Flat timing, both modes | met with extracted parasitics | -15.7 ps setup at SS in func, +5.3 ps hold at FF, shift met, with the coupling between the levels on the reserved M6 tracks (`top_r14`: -91.1 and -0.8 ps; `top_r12`: -133.6 ps setup, hold met) | `make flat-timing` on `top_r14g` with `slice_r5` |
+| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r14g`) |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r12` sign-off; the slice's `signoff --only mutants` at `add8766` |
 
@@ -138,9 +145,9 @@ protocol models.
 |---|---|
 | `make ci` | the test command: lock, bench and coverage on both levels, the reference model's tests, the slice through global placement with the floorplan checks, early sign-off of both levels, mutants; steps that do not wait on each other run side by side (about 12 minutes on 15 idle cores) |
 | `make signoff` | both levels from the RTL to GDS, the hand-off views of both levels and their read-back, `signoff run` in full on both levels, and the project's own checks below (outside CI, some hours) |
-| `make slice-final`, `make slice-views`, `make top-final` | the flow of each level under `build/flow/` |
+| `make slice-final`, `make slice-views`, `make top-final` | the flow of each level under `build/flow/`; the top's final steps begin with the flavor swaps on the routed top (`top_vt_eco.tcl`) |
 | `make views`, `make views-check` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) in `build/views/`, and their read-back in OpenROAD and KLayout |
-| `make top-eco` | the ECO on the routed top (repair, then the nets that it touched routed again with every other wire kept) in `build/flow/ege_top_eco/`, whose final views then replace the top's; not yet part of `make signoff` |
+| `make top-eco` | the slew ECO on the routed top (repair, then the nets that it touched routed again with every other wire held, then the flavor swaps) in `build/flow/ege_top_eco/`, whose final views then replace the top's; not part of `make signoff`, since on `top_r14e` its route left 42,143 checker markers (`top_r14`: 362) |
 | `make physical-checks` | starting utilization, SLVT share, channel widths, reserved M6 tracks and the summed IR drop |
 | `make scan-flush`, `make flat-timing` | a shift through every chain of the final netlists, and flat timing of the top with every slice |
 | `make fourstate`, `make latency` | the four-state reset simulation and the per-slice latency measurement |
