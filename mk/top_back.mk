@@ -79,7 +79,10 @@ $(TOP_ROUTE_REPORT): $(TOP_FINAL)
 # Slew repair on the extracted routed top, then a detailed route of only the
 # nets that the repair touched, every other wire kept, in a folder of its own
 # that starts from the routed database, and the threshold-voltage ECO on the
-# result. Its final views then take the place of the top's.
+# result. Its final views then take the place of the top's. It is not part
+# of make signoff: its repair step writes back the database that it
+# extracted, whose wires then lack the router's minimum-area patches
+# (top_r14e: 42,143 checker markers).
 TOP_ECO_DIR := $(FLOW_BUILD)/ege_top_eco
 TOP_ECO := $(call stamp,ege_top,eco,flow/ege_top/config.mk constraints/ege_top.sdc \
   $(addprefix flow/scripts/,top_eco.tcl top_vt_eco.tcl top_vt_swap.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl),$(TOP_FINAL))
