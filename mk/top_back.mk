@@ -76,13 +76,11 @@ $(TOP_ROUTE_REPORT): $(TOP_FINAL)
 	touch $@
 
 # ECO on the routed top
-# Slew repair on the extracted routed top, then a detailed route of only the
-# nets that the repair touched, every other wire kept, in a folder of its own
-# that starts from the routed database, and the threshold-voltage ECO on the
-# result. Its final views then take the place of the top's. It is not part
-# of make signoff: its repair step writes back the database that it
-# extracted, whose wires then lack the router's minimum-area patches
-# (top_r14e: 42,143 checker markers).
+# Two rounds of slew repair, each chosen on an extracted copy and replayed on
+# the routed database as read, then a detailed route of the nets that it
+# touched, every other wire held. The second round repairs the first one's
+# new wires on their extraction. The threshold-voltage ECO follows, and the
+# final views then take the place of the top's.
 TOP_ECO_DIR := $(FLOW_BUILD)/ege_top_eco
 TOP_ECO := $(call stamp,ege_top,eco,flow/ege_top/config.mk constraints/ege_top.sdc \
   $(addprefix flow/scripts/,top_eco.tcl top_vt_eco.tcl top_vt_swap.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl),$(TOP_FINAL))
@@ -107,8 +105,16 @@ $(TOP_ECO): $(TOP_FINAL)
 	rm -rf $(TOP_ECO_DIR)
 	mkdir -p $(TOP_ECO_DIR)/results
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/4_cts.sdc $(TOP_ECO_DIR)/results/
-	$(orfs_eco) ECO_STEP=repair RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_repair run
-	$(orfs_eco) ECO_STEP=route RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_route run
+	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_choose run
+	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_apply run
+	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_route run
+	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_2_choose run
+	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_2_apply run
+	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_2_route run
 	$(orfs_eco) do-6_1_fill.sdc
 	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb VT_SWAP_STEP=choose RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_swap run
 	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb VT_SWAP_STEP=apply RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_apply run

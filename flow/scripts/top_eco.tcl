@@ -1,6 +1,11 @@
-# Slew ECO on the routed top, in two sessions (ECO_STEP = repair, then route)
-# Setup and hold are left to the threshold-voltage swaps of the final report
-# (top_vt_swap.tcl), which need no new wires.
+# Slew ECO on the routed top, in three sessions (ECO_STEP = choose, apply,
+# then route). Setup and hold are left to the threshold-voltage swaps of the
+# final report (top_vt_swap.tcl), which need no new wires.
+#
+# The repair is chosen on an extracted copy and replayed on the routed
+# database as read. Extraction re-encodes the routed wires, and written back
+# that way they lost the router's minimum-area patches (top_r14e: 42,143
+# checker markers at sign-off, against 362 before its ECO).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] top_areas.tcl]
 
@@ -51,13 +56,28 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-if {$::env(ECO_STEP) ni {repair route}} {
-  error "ECO_STEP must be repair or route, not '$::env(ECO_STEP)'"
+proc in_window {box window} {
+  lassign $window x0 y0 x1 y1
+  return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
 }
 
-if {$::env(ECO_STEP) eq "repair"} {
+proc is_filler {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [expr {$master ne "NULL" && [$master getType] eq "CORE_SPACER"}]
+}
+
+if {$::env(ECO_STEP) ni {choose apply route}} {
+  error "ECO_STEP must be choose, apply or route, not '$::env(ECO_STEP)'"
+}
+# ECO_INPUT and ECO_OUTPUT name the databases in and out of a round
+# (5_route and 5_eco_1, say), and the files of the round follow ECO_OUTPUT.
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set edit_list $::env(RESULTS_DIR)/${eco_output}_edits.txt
+
+if {$::env(ECO_STEP) eq "choose"} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(RESULTS_DIR)/5_route.odb
+  read_db $::env(RESULTS_DIR)/$eco_input.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
   set block [ord::get_db_block]
@@ -68,7 +88,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   # fast).
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/eco_extracted.spef
+  set spef $::env(OBJECTS_DIR)/${eco_output}_extracted.spef
   write_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -134,6 +154,35 @@ if {$::env(ECO_STEP) eq "repair"} {
   utl::info FLW 1105 "$upsized buffers that drive a pin over the slew limit became BUFx8"
   report_corners "crossing drivers"
 
+  # Drivers into the slices
+  # Flat timing with the coupling between the levels reads paths into the
+  # slices' pins worse than the slices' Liberty views do (scan_in[3] into
+  # slice 0 on top_r14g: -15.7 ps flat, its input buffer a BUFx2 before
+  # 45 um of wire). A small top buffer that drives a slice input on a path
+  # under 110 ps of setup slack becomes the BUFx4f of its threshold voltage.
+  set slice_inputs [get_pins -of_objects [get_cells -filter "ref_name == ege_slice" *] \
+    -filter "direction == input"]
+  set stronger {}
+  foreach path [find_timing_paths -path_delay max -through $slice_inputs -slack_max 110 \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
+      foreach other [[$iterm getNet] getITerms] {
+        set driver [$other getInst]
+        if {![$other isOutputSignal] || $driver in $stronger} continue
+        if {[regexp {^BUFx[234]_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> flavour]} {
+          $driver swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavour]
+          lappend stronger $driver
+        }
+      }
+    }
+  }
+  utl::info FLW 1124 "[llength $stronger] buffers that drive a slice input on a path under 110 ps became BUFx4f"
+  report_corners "slice drivers"
+
   # Legalization
   # New and resized cells join their area first and are the only ones to
   # move. A resized repeater (FIRM) keeps its place on its track, so the
@@ -178,55 +227,245 @@ if {$::env(ECO_STEP) eq "repair"} {
   }
   utl::info FLW 1102 "placement violations [check_placement -verbose], [dict size $free] cells moved aside for resized repeaters"
 
-  set changed {}
+  # Edit list
+  # Every cell that is new, resized or moved, with its place, and every net
+  # that is new or whose pins changed, with its pins.
+  set stream [open $edit_list w]
+  set edits 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {![info exists placed_before($name)] || $placed_before($name) ne $now} {
-      dict set changed $name 1
+      puts $stream [list inst $name [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+      incr edits
+    }
+  }
+  foreach inst_name [array names placed_before] {
+    if {[$block findInst $inst_name] eq "NULL" && ![is_filler [lindex $placed_before($inst_name) 0]]} {
+      puts $stream [list remove_inst $inst_name]
+      incr edits
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins [net_pins $net]
+    if {![info exists pins_before($name)] || $pins_before($name) ne $pins} {
+      puts $stream [list net $name $pins]
+      incr edits
+    }
+  }
+  foreach net_name [array names pins_before] {
+    if {[$block findNet $net_name] eq "NULL"} {
+      puts $stream [list remove_net $net_name]
+      incr edits
+    }
+  }
+  close $stream
+  utl::info FLW 1116 "$edits edits written to [file tail $edit_list]"
+  exit
+}
+
+# Replay on the routed database
+if {$::env(ECO_STEP) eq "apply"} {
+  read_db $::env(RESULTS_DIR)/$eco_input.odb
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  remove_fillers
+  global_route -start_incremental
+
+  set stream [open $edit_list]
+  set records [split [string trim [read $stream]] \n]
+  close $stream
+
+  set changed {}
+  set nets {}
+  foreach record $records {
+    switch [lindex $record 0] {
+      inst {
+        lassign $record - name master_name x y orient status
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+          utl::error FLW 1117 "edit list names master $master_name, which the libraries lack"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          set inst [odb::dbInst_create $block $master $name]
+        } elseif {[$inst getMaster] ne $master} {
+          $inst swapMaster $master
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+        dict set changed $name 1
+      }
+      net {
+        lassign $record - name pins
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block $name]
+        }
+        lappend nets $net $pins
+      }
     }
   }
 
-  log_cmd global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-  # Nets to reroute
-  # A net is routed again when it is new, when its pins changed, or when a
-  # cell on it is new, resized or moved. Every other net keeps its wire.
-  set reroute 0
-  set unguided 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set touched [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        set touched 1
+  # Pins to their nets
+  foreach {net pins} $nets {
+    foreach pin $pins {
+      if {[regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name]} {
+        set inst [$block findInst $inst_name]
+        set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term_name]}]
+      } else {
+        set term [$block findBTerm $pin]
+      }
+      if {$term eq "NULL"} {
+        utl::error FLW 1118 "edit list puts $pin on [$net getName], which the database lacks"
+      }
+      if {[$term getNet] ne $net} {
+        if {[$term getNet] ne "NULL"} {
+          $term disconnect
+        }
+        $term connect $net
       }
     }
-    if {!$touched} continue
-    incr reroute
+  }
+
+  foreach record $records {
+    switch [lindex $record 0] {
+      remove_inst {
+        odb::dbInst_destroy [$block findInst [lindex $record 1]]
+      }
+      remove_net {
+        odb::dbNet_destroy [$block findNet [lindex $record 1]]
+      }
+    }
+  }
+
+  global_connect
+
+  # The replay must give the chosen pins exactly.
+  set mismatched 0
+  foreach {net pins} $nets {
+    if {[net_pins $net] ne $pins} {
+      utl::warn FLW 1119 "[$net getName] has [net_pins $net] after the replay, not $pins"
+      incr mismatched
+    }
+  }
+  if {$mismatched} {
+    utl::error FLW 1120 "$mismatched nets differ from the edit list"
+  }
+  utl::info FLW 1121 "[llength $records] edits replayed: [dict size $changed] cells, [expr {[llength $nets] / 2}] nets"
+
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/${eco_output}_congestion.rpt
+
+  # Nets to reroute
+  # A net is routed again when it is in the edit list or when a cell on it
+  # is. Every other net keeps its wire.
+  set reroute {}
+  foreach {net pins} $nets {
+    dict set reroute $net 1
+  }
+  foreach name [dict keys $changed] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute $net 1
+      }
+    }
+  }
+
+  # Nets at the router's markers in the west block
+  # The top's route ends after its last pass with violations in the pin
+  # access beside the west pins, where the router's next pass would need more
+  # memory than the machine has. Routed again alone, with every other wire
+  # held, these nets get as many passes as the ECO's route allows.
+  set marked 0
+  if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
+    set west_limit [[[$block findInst u_slice_0] getBBox] xMin]
+    set stream [open $::env(ECO_DRC_REPORT)]
+    set text [read $stream]
+    close $stream
+    set markers 0
+    foreach {- sources x} [regexp -all -inline -line \
+        {^\s*srcs:(.*)\n\s*bbox = \(([\d.]+),} $text] {
+      if {[ord::microns_to_dbu $x] >= $west_limit} continue
+      incr markers
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          utl::error FLW 1122 "route report names net $name, which the database lacks"
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $reroute $net]} continue
+        dict set reroute $net 1
+        incr marked
+      }
+    }
+    utl::info FLW 1123 "$markers router markers in the west block, $marked more nets to reroute"
+  }
+
+  # Windows routed afresh
+  # Every net with a pin in a window of ECO_REROUTE_WINDOWS (x0 y0 x1 y1 in
+  # um, one or more) is routed again. Only the marked nets themselves went
+  # from 282 markers to 907 violations after seven passes on top_r14h, since
+  # their neighbours' wires were held; with all of the window's nets free the
+  # router has the room of the top's own route.
+  if {[info exists ::env(ECO_REROUTE_WINDOWS)] && $::env(ECO_REROUTE_WINDOWS) ne ""} {
+    set windowed 0
+    foreach {x0 y0 x1 y1} $::env(ECO_REROUTE_WINDOWS) {
+      set window [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+      set nets_here {}
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![in_window [$inst getBBox] $window]} continue
+        foreach iterm [$inst getITerms] {
+          lappend nets_here [$iterm getNet]
+        }
+      }
+      foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            if {[in_window $box $window]} {
+              lappend nets_here [$bterm getNet]
+            }
+          }
+        }
+      }
+      foreach net $nets_here {
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[dict exists $reroute $net]} continue
+        dict set reroute $net 1
+        incr windowed
+      }
+    }
+    utl::info FLW 1125 "$windowed more nets to reroute in the windows $::env(ECO_REROUTE_WINDOWS)"
+  }
+
+  set unguided {}
+  foreach net [dict keys $reroute] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
-      incr unguided
+      lappend unguided [$net getName]
     }
   }
-  utl::info FLW 1103 "[dict size $changed] cells new, resized or moved, $reroute nets to reroute"
-  if {$unguided} {
-    utl::error FLW 1104 "$unguided nets to reroute have no route guide"
+  utl::info FLW 1103 "[dict size $changed] cells new, resized or moved, [dict size $reroute] nets to reroute"
+  if {[llength $unguided]} {
+    utl::error FLW 1104 "[llength $unguided] nets to reroute have no route guide: $unguided"
   }
 
   report_design_area
-  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+  orfs_write_db $::env(RESULTS_DIR)/${eco_output}_grt.odb
+  file copy -force $::env(RESULTS_DIR)/$eco_input.sdc $::env(RESULTS_DIR)/${eco_output}_grt.sdc
+  exit
 }
 
 # The router runs in a session of its own, since alone it peaked at 22 GB on
 # the whole top.
 if {$::env(ECO_STEP) eq "route"} {
-  load_design 5_1_grt.odb 5_1_grt.sdc
+  load_design ${eco_output}_grt.odb ${eco_output}_grt.sdc
   set_propagated_clock [all_clocks]
   set block [ord::get_db_block]
 
@@ -308,8 +547,8 @@ if {$::env(ECO_STEP) eq "route"} {
 
   # the slices' supply straps held as obstructions, as in the flow's route
   source [file join [file dirname [info script]] top_drt_pre.tcl]
-  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log \
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/${eco_output}_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   source [file join [file dirname [info script]] top_drt_post.tcl]
 
@@ -320,7 +559,7 @@ if {$::env(ECO_STEP) eq "route"} {
     $wire attach $net
   }
 
-  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
+  check_antennas -report_file $::env(REPORTS_DIR)/${eco_output}_antennas.log
   if {![design_is_routed]} {
     error "Design has unrouted nets."
   }
@@ -329,6 +568,6 @@ if {$::env(ECO_STEP) eq "route"} {
   check_placement
   global_connect
   report_design_area
-  orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
+  orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/$eco_output.sdc
 }
