@@ -76,10 +76,11 @@ $(TOP_ROUTE_REPORT): $(TOP_FINAL)
 	touch $@
 
 # ECO on the routed top
-# Two rounds of slew repair, each chosen on an extracted copy and replayed on
-# the routed database as read, then a detailed route of the nets that it
-# touched, every other wire held. The second round repairs the first one's
-# new wires on their extraction. The threshold-voltage ECO follows, and the
+# Three rounds of slew repair, each chosen on an extracted copy and replayed
+# on the routed database as read, then a detailed route of the nets that it
+# touched, every other wire held. Each round repairs the one before on its
+# routed wires, and the third gives the buffers of nets still over the limit
+# a twin for half their loads. The threshold-voltage ECO follows, and the
 # final views then take the place of the top's.
 TOP_ECO_DIR := $(FLOW_BUILD)/ege_top_eco
 TOP_ECO := $(call stamp,ege_top,eco,flow/ege_top/config.mk constraints/ege_top.sdc \
@@ -105,16 +106,22 @@ $(TOP_ECO): $(TOP_FINAL)
 	rm -rf $(TOP_ECO_DIR)
 	mkdir -p $(TOP_ECO_DIR)/results
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/4_cts.sdc $(TOP_ECO_DIR)/results/
-	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_choose run
+	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 ECO_SLEW_MARGIN=5 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_choose run
 	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_apply run
 	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_route run
-	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_2_choose run
-	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco \
+	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_2 ECO_SLEW_MARGIN=5 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_2_choose run
+	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_2 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_2_apply run
-	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
+	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_2 NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_2_route run
+	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco ECO_SLEW_MARGIN=5 ECO_SPLIT_LOADS=16 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_3_choose run
+	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_3_apply run
+	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_3_route run
 	$(orfs_eco) do-6_1_fill.sdc
 	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb VT_SWAP_STEP=choose RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_swap run
 	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb VT_SWAP_STEP=apply RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_apply run

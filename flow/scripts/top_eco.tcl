@@ -112,15 +112,85 @@ if {$::env(ECO_STEP) eq "choose"} {
   remove_fillers
   global_route -start_incremental
 
+  # Split loads
+  # Before the repair, a buffer whose net has pins over the slew limit on
+  # the extracted wires and at least ECO_SPLIT_LOADS loads gets a twin for
+  # the loads north of their middle, each placed at the centre of its
+  # loads. The repair's own scan-enable buffers in the east block read under
+  # the limit on their estimated wires and up to 339 ps at FF once routed
+  # (top_r14i), and a second round at a wider margin rebuilt their trees
+  # worse (396 ps, top_r14k).
+  if {[info exists ::env(ECO_SPLIT_LOADS)] && $::env(ECO_SPLIT_LOADS) ne ""} {
+    set report $::env(OBJECTS_DIR)/${eco_output}_split.rpt
+    report_check_types -max_slew -violators > $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set split_nets {}
+    foreach {line name} [regexp -all -inline -line {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ni $split_nets} {
+        lappend split_nets $net
+      }
+    }
+    set twins 0
+    foreach net $split_nets {
+      set driver {}
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads [list [lindex [$iterm getAvgXY] 2] $iterm]
+        }
+      }
+      if {$driver eq "" || [llength $loads] < $::env(ECO_SPLIT_LOADS)} continue
+      set buffer [$driver getInst]
+      if {![regexp {^BUFx} [[$buffer getMaster] getName]]} continue
+      set input [[$buffer findITerm A] getNet]
+      set loads [lsort -integer -index 0 $loads]
+      set half [expr {[llength $loads] / 2}]
+      set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_twin]
+      set twin_net [odb::dbNet_create $block [$net getName]_twin]
+      [$twin findITerm A] connect $input
+      [$twin findITerm Y] connect $twin_net
+      foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] \
+              inst [list $buffer $twin] {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          set iterm [lindex $load 1]
+          set sum_x [expr {$sum_x + [lindex [$iterm getAvgXY] 1]}]
+          set sum_y [expr {$sum_y + [lindex $load 0]}]
+          if {$inst eq $twin} {
+            $iterm disconnect
+            $iterm connect $twin_net
+          }
+        }
+        set count [llength $group]
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $inst setPlacementStatus PLACED
+      }
+      incr twins
+    }
+    global_connect
+    utl::info FLW 1127 "[llength $split_nets] nets over the slew limit, $twins buffers given a twin for half their loads"
+    report_corners "split loads"
+  }
+
   # Slew and capacitance
-  # A small margin on the extracted wires, so that only the nets that
-  # sign-off would judge over the limit get new cells. The scan flops may
+  # A small margin on the extracted wires (ECO_SLEW_MARGIN, in percent), so
+  # that only the nets that sign-off would judge over the limit get new
+  # cells. A wider one does not help the nets that the repair builds itself:
+  # at 12% a second round rebuilt the east block's scan-enable trees, whose
+  # routed wires then read up to 396 ps at FF (top_r14k). The scan flops may
   # take a larger size here: an input register at the west pins drives its
   # lane inverter and the next flop's SI some 30 um away, up to 427 ps of
   # slew at its QN on top_r14 with a buffer already on the net.
   set flop_sizes [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
   unset_dont_use $flop_sizes
-  log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5 -verbose
   set_dont_use $flop_sizes
   report_corners "slew repair"
 
@@ -183,6 +253,7 @@ if {$::env(ECO_STEP) eq "choose"} {
   utl::info FLW 1124 "[llength $stronger] buffers that drive a slice input on a path under 110 ps became BUFx4f"
   report_corners "slice drivers"
 
+
   # Legalization
   # New and resized cells join their area first and are the only ones to
   # move. A resized repeater (FIRM) keeps its place on its track, so the
@@ -211,7 +282,8 @@ if {$::env(ECO_STEP) eq "choose"} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists placed_before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex $placed_before($name) 0] eq [[$inst getMaster] getName] && ![dict exists $free $name]} {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {$placed_before($name) eq $now && ![dict exists $free $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -358,9 +430,6 @@ if {$::env(ECO_STEP) eq "apply"} {
   }
   utl::info FLW 1121 "[llength $records] edits replayed: [dict size $changed] cells, [expr {[llength $nets] / 2}] nets"
 
-  log_cmd global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/${eco_output}_congestion.rpt
-
   # Nets to reroute
   # A net is routed again when it is in the edit list or when a cell on it
   # is. Every other net keeps its wire.
@@ -440,6 +509,26 @@ if {$::env(ECO_STEP) eq "apply"} {
       }
     }
     utl::info FLW 1125 "$windowed more nets to reroute in the windows $::env(ECO_REROUTE_WINDOWS)"
+  }
+
+  # Global route of the nets to reroute
+  # A database out of an earlier round keeps no guides on its held nets, and
+  # the incremental global route gave none to the nets of a cell that was
+  # resized in place (24 nets on top_r14k). Such a round routes the whole
+  # top globally again; only the nets to reroute take the new guides into
+  # the detailed route.
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/${eco_output}_congestion.rpt
+  set missing 0
+  foreach net [dict keys $reroute] {
+    if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+      incr missing
+    }
+  }
+  if {$missing} {
+    utl::info FLW 1126 "$missing nets to reroute have no guide after the incremental global route"
+    log_cmd global_route -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/${eco_output}_congestion_full.rpt
   }
 
   set unguided {}
