@@ -23,12 +23,13 @@ ci:
 # The top is made in a make of its own, after the slice's views, so that its
 # stages see their content. Steps start when the steps after their colon have
 # ended: the slice's sign-off runs beside the top's flow, and the views, the
-# scan flush and flat timing beside the top's sign-off. The top's sign-off
-# waits for the slice's, whose report its levels check reads, and the
-# physical checks for both (the IR sum).
-SIGNOFF_STEPS := slice-final slice-views:slice-final top-final:slice-views views:top-final views-check:views \
-  signoff-slice:slice-views signoff-top:top-final,signoff-slice physical-checks:signoff-top \
-  scan-flush:top-final flat-timing:top-final fourstate latency formal
+# scan flush and flat timing beside the top's sign-off. The top ends with its
+# slew ECO (make top-eco), whose final views replace the top's. The top's
+# sign-off waits for the slice's, whose report its levels check reads, and
+# the physical checks for both (the IR sum).
+SIGNOFF_STEPS := slice-final slice-views:slice-final top-eco:slice-views views:top-eco views-check:views \
+  signoff-slice:slice-views signoff-top:top-eco,signoff-slice physical-checks:signoff-top \
+  scan-flush:top-eco flat-timing:top-eco fourstate latency formal
 signoff:
 	STEP_PARALLEL=1 STEP_LOGS=build/signoff/steps STEP_NAME=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
