@@ -181,22 +181,22 @@ is one of the top's own chains on its way back west, which leads forward to
 a single scan input. Every other net is a bus net. The table is its run on
 the routed top of run ``top_r14`` (commit ``0d2f705``), with the figures of
 ``top_r12`` (the release run, commit ``f660062``) in the last two columns.
-The threshold-voltage stage of ``top_r14g`` changes no wire, so the table
-holds for it.
+``make reserved-use`` on ``top_r14l``, after its slew ECO and flavor
+swaps, gives the same table.
 
-=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ==========  =========
-Slice  Planned   Bus nets   Scan   Clock and   Tracks  of 945  Overlaps  Leaving  Nets in    Overlaps,   Leaving,
+=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ===========  =========
+Slice  Planned   Bus nets   Scan   Clock and   Tracks  of 945  Overlaps  Leaving  Nets in    Overlaps,    Leaving,
        on M6     on tracks  nets   reset nets  used                               the strip  ``top_r12``  ``top_r12``
-=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ==========  =========
-0      803       798        7      7           807     85.4%   4         0        6          38          3
-1      756       750        8      7           760     80.4%   3         0        6          26          1
-2      709       703        8      7           713     75.4%   4         0        6          19          1
-3      662       656        8      7           667     70.6%   3         0        6          20          2
-4      615       609        8      6           623     65.9%   0         0        6          15          3
-5      568       562        8      5           575     60.8%   0         0        6          12          1
-6      521       515        8      5           528     55.9%   0         0        6          10          0
-7      523       517        8      3           528     55.9%   0         0        6          14          4
-=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ==========  =========
+=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ===========  =========
+0      803       798        7      7           807     85.4%   4         0        6          38           3
+1      756       750        8      7           760     80.4%   3         0        6          26           1
+2      709       703        8      7           713     75.4%   4         0        6          19           1
+3      662       656        8      7           667     70.6%   3         0        6          20           2
+4      615       609        8      6           623     65.9%   0         0        6          15           3
+5      568       562        8      5           575     60.8%   0         0        6          12           1
+6      521       515        8      5           528     55.9%   0         0        6          10           0
+7      523       517        8      3           528     55.9%   0         0        6          14           4
+=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ===========  =========
 
 The bus nets stay within the plan's 85% at every position (798 of 803 over
 slice 0, 84.4% of the tracks). With the top's own scan returns and clock and
@@ -230,6 +230,21 @@ the 14 left lie on tracks 49 to 51 (y = 9.8 to 10.2 um) over slices 0 to 3,
 in gcell rows that hold more assigned signals than reserved tracks, for
 example ``channel_0_1_wire_622`` and ``channel_0_1_wire_632`` on the track
 at y = 10.000 um over slice 0.
+
+The row at y = 9.690 to 10.260 um has three reserved tracks and no strap,
+and the assignment (``flow/scripts/top_tracks.tcl``) gave out exactly
+three. But it merges the crossings on both sides of a station register
+into one signal when the nets between them have fewer than 8 pins, and at
+AR mid station 4 the stage's control nets tie four data bits
+(``ar_at_mid_w[168]`` to ``[170]`` and ``[221]``) to the east-bound ready
+from ``u_ar_west_4``. Those five signals got one track between them, all
+25 of their repeaters went into that row, and the row carries 7 wires on 3
+tracks over slices 0 to 3. The merge should take only a signal that passes
+through the register, with one side wholly west of it and the other wholly
+east, and the assignment should count wires rather than merged signals
+over each slice. That costs about four tracks over slices 0 to 3 (807 to
+811 used over slice 0, bus nets still 798). It was traced on ``top_r14``'s
+databases and is not built yet (``runs/top_r14l.rst``).
 
 No net leaves the reserved tracks over a slice on ``top_r14`` (15 on
 ``top_r12``, where eleven moved onto the slice's own M6 track beside a

@@ -368,17 +368,19 @@ Flat timing with the coupling between the levels gives -133.6 ps of setup at
 SS (section Slices in the top). Every figure in these notes comes from that
 top and from ``slice_r5`` unless it names another run.
 
-A later top, ``top_r14g``, is the top of record since release 1.0 but has
+A later top, ``top_r14l``, is the top of record since release 1.0 but has
 no hand-off views yet. It is ``top_r14`` (commit ``0d2f705``, run in the
-working tree, not from a clean checkout) with the top's final steps of
-commit ``645d805``, which swap cells between their R, L and SL flavors on
-the routed top and change no wire. Its whole sign-off meets setup and hold
-in both modes (+9.4 ps at SS, +9.3 ps at FF) and lists 63
-slew pins at SS, 362 router markers (72 M6 shorts), 36 LVS shorts and 5
-drc rule items with 21 markers; its static drop is 1.77% on VDD and
-1.99% on VSS, and flat timing gives -15.7 ps of setup. Its M9 straps
-stand 0.8 um further west than ``top_r12``'s, centred on the bump columns,
-its repeaters are BUFx8, and 25.2% of its cells are SLVT.
+working tree, not from a clean checkout) with the top's slew ECO and final
+steps of commit ``b460c7e``: three rounds of slew repair replayed on the
+routed database with only the touched nets routed again, then swaps
+between the cells' R, L and SL flavors. Its whole sign-off meets setup and
+hold in both modes (+10.1 ps at SS, +9.3 ps at FF) and the slew limit at
+every corner, and lists 585 checker markers (72 M6 shorts), 49 LVS
+shorts and 8 drc rule items with 100 markers; its static drop is 1.76% on VDD and 1.99% on VSS, and flat timing with the
+coupling between the levels meets setup and hold (+5.1 ps at SS, +5.3 ps
+at FF). Its M9 straps stand 0.8 um further west than ``top_r12``'s, centred
+on the bump columns, its repeaters are BUFx8, and 25.2% of its cells are
+SLVT.
 
 The following rest on estimates or were not checked:
 

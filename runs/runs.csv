@@ -34,3 +34,8 @@ top_r15,ege_top,from the floorplan at 4ba3c86: AR west stations in a region of t
 top_r14e,ege_top,top_r14's routed database through the slew ECO (53 cells new or resized; 235 nets routed with the others held) and the threshold-voltage stage at 3be7709; whole sign-off stopped after routing: slack 36 of 36; 8/14/29 slew pins; 42143 checker markers (routed timing; slow corner),10.1,0.0,24.6,,46,,,top_r15.rst
 top_r14f,ege_top,top_r14's routed database through make top-final's steps at 3be7709 (347 swaps written on the extracted database); whole sign-off stopped after routing: slack 36 of 36; 63/51/73 slew pins; 42136 checker markers from the re-encoded wires (routed timing; slow corner),10.1,0.0,24.6,,316,,,top_r15.rst
 top_r14g,ege_top,top_r14's routed database through make top-final's steps at 645d805 (347 swaps chosen on an extracted copy and applied to the routed database); whole sign-off: SIGNOFF OPEN with 25 passed (slack 36 of 36); open routing (362 markers) drc lvs (36 shorts) electrical (63/51/73 slew pins); flat setup -15.7 ps (routed timing; slow corner),9.4,0.0,24.6,,316,,,top_r15.rst
+top_r14h,ege_top,top_r14's routed database: slew ECO round chosen on an extracted copy and replayed on the routed database with the 145 nets at the router's west-block markers rerouted beside its own (others held); detailed route stopped after 7 of 20 passes at 907 violations; no sign-off,,,,,907,,,top_r14l.rst
+top_r14j,ege_top,top_r14's routed database: the same round with the 1613 nets that have a pin at x < 6 um (y = 108 to 121 and 74 to 84 um) rerouted beside its own; detailed route stopped after 7 passes at 1283 violations; no sign-off,,,,,1283,,,top_r14l.rst
+top_r14i,ege_top,top_r14's routed database through two slew ECO rounds at a 5% margin (60 and 9 cells; 139 and 21 nets rerouted; 7 scan_in input buffers BUFx4f) and the threshold-voltage stage (290 swaps) at 28daced; whole sign-off: SIGNOFF OPEN with 25 passed; open routing (569 markers) drc (8 items 90 markers) lvs (47 shorts) electrical (0/2/53 slew pins); flat timing met (+5.1 ps setup) (routed timing; slow corner),10.1,0.0,24.6,,569,,,top_r14l.rst
+top_r14k,ege_top,top_r14i's first ECO round then a second at a 12% slew margin (101 cells; 206 nets rerouted; router 68 violations); threshold-voltage stage left 56 slew pins (east-block scan enables up to 396 ps at FF); stopped before the GDS; no sign-off (routed timing; slow corner),10.2,0.0,24.6,,68,,,top_r14l.rst
+top_r14l,ege_top,top_r14i's two ECO rounds and a third at b460c7e that gives each buffer whose net is over the slew limit a twin for half its loads (3 buffers; 9 nets rerouted) then the threshold-voltage stage (303 swaps); whole sign-off: SIGNOFF FAIL with 25 passed; electrical failed only on its stale pending row (alone after its removal: PASS 13 of 13); open routing (585 markers) drc (8 items 100 markers) lvs (49 shorts); flat timing met (+5.1 ps setup; +5.3 ps hold) (routed timing; slow corner),10.1,0.0,24.6,,585,,,top_r14l.rst
