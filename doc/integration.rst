@@ -368,8 +368,10 @@ Flat timing with the coupling between the levels gives -133.6 ps of setup at
 SS (section Slices in the top). Every figure in these notes comes from that
 top and from ``slice_r5`` unless it names another run.
 
-A later top, ``top_r14l``, is the top of record since release 1.0 but has
-no hand-off views yet. It is ``top_r14`` (commit ``0d2f705``, run in the
+A later top, ``top_r14l``, is the top of record since release 1.0. Its
+hand-off views were written by ``make views`` in the working tree at commit
+``2eb9d08`` and read back by ``make views-check`` (``VIEWS ege_top PASS``),
+but the figures and files above stay release 1.0's. It is ``top_r14`` (commit ``0d2f705``, run in the
 working tree, not from a clean checkout) with the top's slew ECO and final
 steps of commit ``b460c7e``: three rounds of slew repair replayed on the
 routed database with only the touched nets routed again, then swaps

@@ -58,8 +58,10 @@ against `top_r12`: each crossing wire's guides back on its track's gcell
 row before detailed routing, BUFx8 repeaters, M9 straps centred on the
 bumps, hold cells on setup-failing paths stepped down at global route,
 unneeded hold cells taken out, and one channel tap buffer back. No `make
-signoff` from a clean checkout has been run on these commits, and the
-hand-off views in `doc/integration.rst` are still release 1.0's.
+signoff` from a clean checkout has been run on these commits. `make views
+views-check` wrote and read back `top_r14l`'s hand-off views in the working
+tree (every check passes), but the figures in `doc/integration.rst` are
+still release 1.0's.
 
 The RTL was frozen at commit `450c89d`. One change at the top level has been
 made since, in commit `1d1672e`. The top's stations and table registers load
