@@ -49,19 +49,18 @@ open under their pending rows. Electrical failed only because its pending
 row had nothing left to cover. The row was taken out, and the electrical
 group run alone then passes. Against `top_r14g`, the top of record before
 it (the same routed database with the flavor swaps alone): slew pins at
-SS, TT and FF 63, 51 and 73 to
-none, flat setup -15.7 to +5.1 ps (flat timing now passes), and setup and
-hold still met (+10.1 and +9.3 ps); but the checker's route markers rose
-from 362 to 585, drc from 21 markers to 100 and LVS shorts from 36 to 49,
-from the ECO's route beside held wires. `top_r14`'s changes
-against `top_r12`: each crossing wire's guides back on its track's gcell
-row before detailed routing, BUFx8 repeaters, M9 straps centred on the
-bumps, hold cells on setup-failing paths stepped down at global route,
-unneeded hold cells taken out, and one channel tap buffer back. No `make
-signoff` from a clean checkout has been run on these commits. `make views
-views-check` wrote and read back `top_r14l`'s hand-off views in the working
-tree (every check passes), but the figures in `doc/integration.rst` are
-still release 1.0's.
+SS, TT and FF 63, 51 and 73 to none, flat setup -15.7 to +5.1 ps (flat
+timing now passes), and setup and hold still met (+10.1 and +9.3 ps); but
+the checker's route markers rose from 362 to 585, drc from 21 markers to
+100 and LVS shorts from 36 to 49, from the ECO's route beside held wires.
+`top_r14`'s changes against `top_r12`: each crossing wire's guides back on
+its track's gcell row before detailed routing, BUFx8 repeaters, M9 straps
+centred on the bumps, hold cells on setup-failing paths stepped down at
+global route, unneeded hold cells taken out, and one channel tap buffer
+back. No `make signoff` from a clean checkout has been run on these
+commits. `make views views-check` wrote and read back `top_r14l`'s hand-off
+views in the working tree (every check passes), but the figures in
+`doc/integration.rst` are still release 1.0's.
 
 The RTL was frozen at commit `450c89d`. One change at the top level has been
 made since, in commit `1d1672e`. The top's stations and table registers load
