@@ -178,12 +178,15 @@ proc assign_crossing_tracks {} {
     set output [$inst findITerm QN]
     set data [$inst findITerm D]
     if {$output eq "NULL" || $data eq "NULL" || [$output getNet] eq "NULL" || [$data getNet] eq "NULL"} continue
-    set cone [concat [gate_cone [$data getNet] input 3] [gate_cone [$output getNet] output 2]]
-    foreach net $cone {
-      if {[info exists ::track_parent([$net getId])] && [llength [$net getITerms]] < 8} {
-        lappend station_nets([$inst getId]) [$net getId]
+    foreach side {input output} pin [list $data $output] depth {3 2} {
+      foreach net [gate_cone [$pin getNet] $side $depth] {
+        if {[info exists ::track_parent([$net getId])] && [llength [$net getITerms]] < 8} {
+          lappend station_nets([$inst getId]) $side [$net getId]
+        }
       }
     }
+    # before global placement a station register stands at its region's centre
+    set station_x([$inst getId]) [lindex [terminal_xy $data] 0]
   }
 
   # slices crossed and the fixed ends of each signal
@@ -217,17 +220,61 @@ proc assign_crossing_tracks {} {
       lassign $span west east
       if {$low <= $west && $high >= $east} {
         lappend crossed($root) $index
+        lappend net_crossed([$net getId]) $index
       }
       incr index
     }
   }
 
+  # Only a signal that passes through the station merges there: two crossing
+  # signals in the cone, one after the register, on opposite sides of it
+  # (the register loads through an enable, so its output is in its input's
+  # cone too).
+  # At u_ar_mid_4 the station's control nets tied the east-bound ready of
+  # u_ar_west_4 to four west-bound AR bits, so five signals got one track and
+  # seven wires lay on three tracks over slices 0 to 3 (72 M6 shorts on
+  # top_r14g). TRACK_STATION_MERGE=any merges every crossing signal in the
+  # cone, as before, which the wire count below then stops.
+  set merge_any [expr {[info exists ::env(TRACK_STATION_MERGE)] && $::env(TRACK_STATION_MERGE) eq "any"}]
+  set not_through 0
   foreach id [array names station_nets] {
     set roots {}
-    foreach net $station_nets($id) {
+    set side_roots(input) {}
+    set side_roots(output) {}
+    foreach {side net} $station_nets($id) {
       set root [net_root $net]
-      if {[info exists crossed($root)] && $root ni $roots} {
+      if {![info exists crossed($root)]} continue
+      if {$root ni $roots} {
         lappend roots $root
+      }
+      if {$root ni $side_roots($side)} {
+        lappend side_roots($side) $root
+      }
+    }
+    if {[llength $roots] < 2} continue
+    if {!$merge_any} {
+      set through 0
+      if {[llength $roots] == 2 && [llength $side_roots(output)] == 1 && $station_x($id) ne ""} {
+        set sides {}
+        foreach root $roots {
+          set west 1
+          set east 1
+          foreach index $crossed($root) {
+            lassign [lindex $spans $index] low high
+            if {$high > $station_x($id)} {
+              set west 0
+            }
+            if {$low < $station_x($id)} {
+              set east 0
+            }
+          }
+          lappend sides [expr {$west ? "west" : ($east ? "east" : "both")}]
+        }
+        set through [expr {[lsort $sides] eq {east west}}]
+      }
+      if {!$through} {
+        incr not_through
+        continue
       }
     }
     set target [lindex $roots 0]
@@ -244,6 +291,29 @@ proc assign_crossing_tracks {} {
         unset port_ends($root)
       }
     }
+  }
+
+  if {$not_through} {
+    utl::warn FLW 996 "$not_through station registers join crossing signals that do not pass through them; not merged"
+  }
+
+  # One wire a signal over each slice: a signal has one track, so two of its
+  # nets over one slice would share it.
+  set shared 0
+  foreach id [array names net_crossed] {
+    foreach index $net_crossed($id) {
+      set key [net_root $id],$index
+      if {[info exists wires($key)]} {
+        incr shared
+        if {$shared <= 10} {
+          utl::warn FLW 997 "the signal of [$net_of([net_root $id]) getName] has a second wire, [$net_of($id) getName], over slice $index"
+        }
+      }
+      incr wires($key)
+    }
+  }
+  if {$shared} {
+    utl::error FLW 993 "$shared crossing wires over a slice share their signal's track with another wire"
   }
 
   # one track a signal, interval by interval
