@@ -566,12 +566,25 @@ if {$::env(ECO_STEP) eq "route"} {
   # route each kept net becomes a special net whose wire shapes are special
   # wires, which the router keeps clear of and never moves, and its own wire
   # is set aside and attached again afterwards.
+  #
+  # With ECO_KEPT_WIRES=routed the kept nets stay ordinary routed nets with
+  # their guides (the router's own incremental mode): its first three passes
+  # route only the nets without a wire, and from the fourth on it repairs
+  # every marker that its checker finds, between any two wires, and may rip
+  # up a kept net to do so. Held as special wiring, the kept wires are never
+  # judged against the new ones for corner spacing and end of line, and
+  # sign-off found 585 markers on top_r14l where the router counted 55.
+  set kept_as [expr {[info exists ::env(ECO_KEPT_WIRES)] ? $::env(ECO_KEPT_WIRES) : "special"}]
+  if {$kept_as ni {special routed}} {
+    error "ECO_KEPT_WIRES must be special or routed, not '$kept_as'"
+  }
   set held {}
   set shapes 0
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
+    if {$kept_as ne "special"} break
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set wire [$net getWire]
     set special [odb::dbSWire_create $net ROUTED]
@@ -597,12 +610,28 @@ if {$::env(ECO_STEP) eq "route"} {
     $net setSpecial
     lappend held $net $wire
   }
-  utl::info FLW 1106 "[expr {[llength $held] / 2}] nets hold their wires as $shapes special shapes"
+  if {$kept_as eq "special"} {
+    utl::info FLW 1106 "[expr {[llength $held] / 2}] nets hold their wires as $shapes special shapes"
+  } else {
+    set kept 0
+    set unguided_kept 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      incr kept
+      if {[llength [$net getGuides]] == 0} {
+        incr unguided_kept
+      }
+    }
+    if {$unguided_kept} {
+      utl::error FLW 1128 "$unguided_kept of $kept kept routed nets have no route guide"
+    }
+    utl::info FLW 1129 "$kept nets keep their wires as routed nets with their guides"
+  }
 
   set unguided 0
   set rerouted 0
   foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
     incr rerouted
     if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
       incr unguided
@@ -636,9 +665,33 @@ if {$::env(ECO_STEP) eq "route"} {
 
   # the slices' supply straps held as obstructions, as in the flow's route
   source [file join [file dirname [info script]] top_drt_pre.tcl]
-  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/${eco_output}_maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  # A kept routed net can stop the router in its first pass with DRT-1231, a
+  # pin without an access point in the router's window (u_tile_east_7's
+  # spare flops on top_r16a, twelve minutes in). Such a net loses its wire
+  # and the route starts again, up to ECO_ROUTE_ATTEMPTS times.
+  set attempts [expr {$kept_as eq "routed" && [info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 1}]
+  set route_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {
+      log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/${eco_output}_maze.log \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    } message]} break
+    if {$attempt >= $attempts || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set stream [open $route_log]
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    set pin [lindex $found end]
+    set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [regsub {^.*/} $pin {}]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      utl::error FLW 1131 "DRT-1231 on pin '$pin', which is on no kept routed net"
+    }
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+    utl::warn FLW 1130 "route $attempt stopped at $pin without an access point: [[$iterm getNet] getName] loses its wire, route again"
+  }
   source [file join [file dirname [info script]] top_drt_post.tcl]
 
   # Kept wires back
