@@ -579,6 +579,7 @@ if {$::env(ECO_STEP) eq "route"} {
     error "ECO_KEPT_WIRES must be special or routed, not '$kept_as'"
   }
   set held {}
+  set saved_guides {}
   set shapes 0
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -606,6 +607,14 @@ if {$::env(ECO_STEP) eq "route"} {
       }
     }
     $wire detach
+    # the guides go back with the wire, so that a later route can take the
+    # net as an ordinary routed one (ECO_KEPT_WIRES=routed)
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set saved_guides $net $guides
     $net clearGuides
     $net setSpecial
     lappend held $net $wire
@@ -699,6 +708,12 @@ if {$::env(ECO_STEP) eq "route"} {
     $net destroySWires
     $net clearSpecial
     $wire attach $net
+    foreach guide [dict get $saved_guides $net] {
+      lassign $guide layer via_layer box congested jumper to_term
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $to_term
+    }
   }
 
   check_antennas -report_file $::env(REPORTS_DIR)/${eco_output}_antennas.log
