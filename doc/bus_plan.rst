@@ -242,9 +242,12 @@ from ``u_ar_west_4``. Those five signals got one track between them, all
 tracks over slices 0 to 3. The merge should take only a signal that passes
 through the register, with one side wholly west of it and the other wholly
 east, and the assignment should count wires rather than merged signals
-over each slice. That costs about four tracks over slices 0 to 3 (807 to
-811 used over slice 0, bus nets still 798). It was traced on ``top_r14``'s
-databases and is not built yet (``runs/top_r14l.rst``).
+over each slice. Both are built since ``top_r16`` (``runs/top_r17.rst``):
+the merge takes only a register that passes one signal through, and the
+flow stops before global placement (``FLW-0993``) when a signal would put
+two wires over one slice. The four AR bits then get tracks of their own,
+which costs four tracks over each of slices 0 to 3 (825, 834, 787 and 740
+of 950 assigned before global placement, against 821, 830, 783 and 736).
 
 No net leaves the reserved tracks over a slice on ``top_r14`` (15 on
 ``top_r12``, where eleven moved onto the slice's own M6 track beside a

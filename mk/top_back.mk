@@ -80,8 +80,11 @@ $(TOP_ROUTE_REPORT): $(TOP_FINAL)
 # on the routed database as read, then a detailed route of the nets that it
 # touched, every other wire held. Each round repairs the one before on its
 # routed wires, and the third gives the buffers of nets still over the limit
-# a twin for half their loads. The threshold-voltage ECO follows, and the
-# final views then take the place of the top's.
+# a twin for half their loads. The third round's route keeps the other nets
+# as ordinary routed nets, so that the router judges the new wires of all
+# three rounds against the kept ones and repairs what it finds (run
+# top_r17). The threshold-voltage ECO follows, and the final views then take
+# the place of the top's.
 TOP_ECO_DIR := $(FLOW_BUILD)/ege_top_eco
 TOP_ECO := $(call stamp,ege_top,eco,flow/ege_top/config.mk constraints/ege_top.sdc \
   $(addprefix flow/scripts/,top_eco.tcl top_vt_eco.tcl top_vt_swap.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl),$(TOP_FINAL))
@@ -121,6 +124,7 @@ $(TOP_ECO): $(TOP_FINAL)
 	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_3_apply run
 	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
+	  ECO_KEPT_WIRES=routed ECO_ROUTE_ATTEMPTS=6 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_3_route run
 	$(orfs_eco) do-6_1_fill.sdc
 	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb VT_SWAP_STEP=choose RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_swap run
