@@ -83,11 +83,13 @@ $(TOP_ROUTE_REPORT): $(TOP_FINAL)
 # a twin for half their loads. The third round's route keeps the other nets
 # as ordinary routed nets, so that the router judges the new wires of all
 # three rounds against the kept ones and repairs what it finds (run
-# top_r17). The threshold-voltage ECO follows, and the final views then take
-# the place of the top's.
+# top_r17). A clock spine net that changes M6 tracks over a slice is then
+# routed again in one row (top_spine_fix.tcl, run top_r17f). The
+# threshold-voltage ECO follows, and the final views then take the place of
+# the top's.
 TOP_ECO_DIR := $(FLOW_BUILD)/ege_top_eco
 TOP_ECO := $(call stamp,ege_top,eco,flow/ege_top/config.mk constraints/ege_top.sdc \
-  $(addprefix flow/scripts/,top_eco.tcl top_vt_eco.tcl top_vt_swap.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl),$(TOP_FINAL))
+  $(addprefix flow/scripts/,top_eco.tcl top_spine_fix.tcl top_vt_eco.tcl top_vt_swap.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl),$(TOP_FINAL))
 
 define orfs_eco
 mkdir -p $(TOP_ECO_DIR) && cd $(TOP_ECO_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
@@ -126,9 +128,12 @@ $(TOP_ECO): $(TOP_FINAL)
 	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
 	  ECO_KEPT_WIRES=routed ECO_ROUTE_ATTEMPTS=6 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_3_route run
+	$(orfs_eco) ECO_INPUT=5_eco ECO_OUTPUT=5_eco_fix RUN_SCRIPT=$(CURDIR)/flow/scripts/top_spine_fix.tcl RUN_LOG_NAME_STEM=spine_fix run
+	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_eco ECO_OUTPUT=5_eco_fix NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=spine_route run
 	$(orfs_eco) do-6_1_fill.sdc
-	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb VT_SWAP_STEP=choose RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_swap run
-	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb VT_SWAP_STEP=apply RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_apply run
+	$(orfs_eco) VT_SWAP_INPUT=5_eco_fix.odb VT_SWAP_STEP=choose RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_swap run
+	$(orfs_eco) VT_SWAP_INPUT=5_eco_fix.odb VT_SWAP_STEP=apply RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_apply run
 	$(orfs_eco) do-6_final.sdc do-6_report
 	$(orfs_eco) do-gds
 	$(orfs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=slow RUN_LOG_NAME_STEM=route_report_slow run
