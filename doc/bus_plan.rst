@@ -198,6 +198,12 @@ Slice  Planned   Bus nets   Scan   Clock and   Tracks  of 945  Overlaps  Leaving
 7      523       517        8      3           528     55.9%   0         0        6          14           4
 =====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ===========  =========
 
+On ``top_r17f`` (``runs/top_r17.rst``, commit ``1e4a544``), the top of
+record since, ``make reserved-use`` gives the same bus nets and tracks used
+812, 765, 718, 671, 623, 575, 528 and 528 over slices 0 to 7 (slice 0
+85.9% full, the four AR bits of AR mid station 4 on tracks of their own),
+with no overlap and no net leaving the tracks at any slice.
+
 The bus nets stay within the plan's 85% at every position (798 of 803 over
 slice 0, 84.4% of the tracks). With the top's own scan returns and clock and
 reset nets, slice 0's tracks are 85.4% full, 4 tracks over the 85%. The bus

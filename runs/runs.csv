@@ -39,3 +39,7 @@ top_r14j,ege_top,top_r14's routed database: the same round with the 1613 nets th
 top_r14i,ege_top,top_r14's routed database through two slew ECO rounds at a 5% margin (60 and 9 cells; 139 and 21 nets rerouted; 7 scan_in input buffers BUFx4f) and the threshold-voltage stage (290 swaps) at 28daced; whole sign-off: SIGNOFF OPEN with 25 passed; open routing (569 markers) drc (8 items 90 markers) lvs (47 shorts) electrical (0/2/53 slew pins); flat timing met (+5.1 ps setup) (routed timing; slow corner),10.1,0.0,24.6,,569,,,top_r14l.rst
 top_r14k,ege_top,top_r14i's first ECO round then a second at a 12% slew margin (101 cells; 206 nets rerouted; router 68 violations); threshold-voltage stage left 56 slew pins (east-block scan enables up to 396 ps at FF); stopped before the GDS; no sign-off (routed timing; slow corner),10.2,0.0,24.6,,68,,,top_r14l.rst
 top_r14l,ege_top,top_r14i's two ECO rounds and a third at b460c7e that gives each buffer whose net is over the slew limit a twin for half its loads (3 buffers; 9 nets rerouted) then the threshold-voltage stage (303 swaps); whole sign-off: SIGNOFF FAIL with 25 passed; electrical failed only on its stale pending row (alone after its removal: PASS 13 of 13); open routing (585 markers) drc (8 items 100 markers) lvs (49 shorts); flat timing met (+5.1 ps setup; +5.3 ps hold) (routed timing; slow corner),10.1,0.0,24.6,,585,,,top_r14l.rst
+top_r16,ege_top,"from global placement on top_r14's floorplan at c61a063: station merge of through signals only (4 AR bits at u_ar_mid_4 get their own tracks); global route only (hold estimate -18.6 ps), detailed route not run (global-route estimate; slow corner)",-2.1,,,12065,,,,top_r17.rst
+top_r16a,ege_top,"top_r14i's first slew ECO round routed with the kept wires as ordinary routed nets (ECO_KEPT_WIRES=routed) at 7ae1040: stopped at DRT-1231 (pin without access point on a kept net) after 12 min, retried once and stopped to free memory; no result",,,,,,,,top_r17.rst
+top_r17,ege_top,"top_r16 with the station output gates beside their lane pins on slice 0, from global placement at 097f12e; detailed route 6 passes (12 violations; top_r14: 316); make top-eco's three slew rounds with the third routed against the kept wires as ordinary nets (router 234 -> 1) and the threshold-voltage stage (157 swaps); sign-off stopped after 26 groups: 25 passed, routing 1 marker (clock spine jog through M5 in slice 7), drc not finished (routed timing; slow corner)",14.7,0.0,24.9,11851,1,,,top_r17.rst
+top_r17f,ege_top,"top_r17's ECO result with clk_spine_7_out routed again in one M6 row over slice 7 (top_spine_fix.tcl, 0 router violations), the threshold-voltage stage (157 swaps) and final views at 1e4a544; whole sign-off (--record, empty pending list): SIGNOFF PASS with 29 groups passed (routing 0 markers, drc 0 violations on 339 of 1691 windows, lvs 0 shorts, ir 1.70/1.99%); flat timing met (+7.2 ps setup, +3.7 ps hold); scan flush and physical checks pass (routed timing; slow corner)",14.2,0.0,24.9,11851,0,8940.56,61542,top_r17.rst

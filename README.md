@@ -11,15 +11,16 @@ with shared logic at the west end (`ege_top`), built in ASAP7 at 1.125 GHz
 
 <img src="runs/img/slice_route5.png" width="240" alt="routed ege_slice, run slice_r5">
 
-<img src="runs/img/top_route14l.png" width="720" alt="routed ege_top, run top_r14l">
+<img src="runs/img/top_route17f.png" width="720" alt="routed ege_top, run top_r17f">
 
 The pictures are the routed slice of run `slice_r5` (90.72 x 181.44 um): the
 directory banks in the north corners, the staging halves in the south corners,
 and the lanes across the middle on M6; and the routed top of record,
-`top_r14l` (881.712 x 182.25 um), whose crossings run over the slices on M6
+`top_r17f` (881.712 x 182.25 um), whose crossings run over the slices on M6
 between the repeaters in the channels.
 
-**Status: release 1.0, the slice signed off, the top not.** Release 1.0 is
+**Status: release 1.0, the slice signed off; since then the top signs off
+in the working tree (`top_r17f`), not yet from a clean checkout.** Release 1.0 is
 commit `f660062`. `make signoff` ran whole from a clean checkout of it, its
 steps side by side (4 h 5 min), and `signoff run --release` ran at both
 levels on that build. The slice rebuilt bit for bit as `slice_r5` and is
@@ -34,33 +35,37 @@ figures) and routing, ir, drc, lvs, slack and electrical failed. Of the
 project's checks, physical checks, scan flush, views and their read-back,
 four-state, latency and the proof pass, and flat timing fails.
 
-**Top of record since release 1.0: `top_r14l`** (`runs/top_r14l.rst`),
-`top_r14`'s routed database (commit `0d2f705`, `runs/top_r13.rst`) through
-the top's slew ECO and final steps as committed at `b460c7e`. The ECO
-(`flow/scripts/top_eco.tcl`) chooses its repair on an extracted copy of
-the routed top and replays the edits on the routed database as the router
-wrote it, then routes only the nets that it touched, in three rounds; the
-third gives the buffers of nets still over the slew limit a twin for half
-their loads. The final steps then swap cells between their R, L and SL
-flavors for setup and hold (`flow/scripts/top_vt_eco.tcl`), which changes
-no wire. Signed off whole in the working tree (`--record`): SIGNOFF FAIL
-with 25 groups passed, slack and ir among them, and routing, drc and lvs
-open under their pending rows. Electrical failed only because its pending
-row had nothing left to cover. The row was taken out, and the electrical
-group run alone then passes. Against `top_r14g`, the top of record before
-it (the same routed database with the flavor swaps alone): slew pins at
-SS, TT and FF 63, 51 and 73 to none, flat setup -15.7 to +5.1 ps (flat
-timing now passes), and setup and hold still met (+10.1 and +9.3 ps); but
-the checker's route markers rose from 362 to 585, drc from 21 markers to
-100 and LVS shorts from 36 to 49, from the ECO's route beside held wires.
-`top_r14`'s changes against `top_r12`: each crossing wire's guides back on
-its track's gcell row before detailed routing, BUFx8 repeaters, M9 straps
-centred on the bumps, hold cells on setup-failing paths stepped down at
-global route, unneeded hold cells taken out, and one channel tap buffer
-back. No `make signoff` from a clean checkout has been run on these
-commits. `make views views-check` wrote and read back `top_r14l`'s hand-off
-views in the working tree (every check passes), but the figures in
-`doc/integration.rst` are still release 1.0's.
+**Top of record since release 1.0: `top_r17f`** (`runs/top_r17.rst`), run
+from global placement on `top_r14`'s synthesis and floorplan by hand with
+the scripts of commits `c61a063` to `1e4a544`, as `make` runs them. Against
+`top_r14l`, the top of record before it, three changes: the track
+assignment merges crossings only at a station register that passes one
+signal through (four AR bits at AR mid station 4 had shared a track with
+the east-bound ready), the gate between each west station register and
+its lane pin on slice 0 stands beside that pin (the R stations' outputs had
+run 70 to 120 um down the first 8 um of the west block, through the pin
+access of ports 4 and 5), and the ECO's third round routes against the
+kept wires as ordinary routed nets, so that the router judges and repairs
+every rule between new and kept wires. A last step routes again, in one
+row, a clock spine net that changes tracks over a slice. The detailed
+route left 12 violations (`top_r14`: 316), the ECO's router ended at one
+(the clock spine jog through M5 inside slice 7), and that step cleared it.
+Whole sign-off (`signoff run signoff/ege_top.toml --record -j 8`, working
+tree at `1e4a544` with `slice_r5`, 41 minutes): **SIGNOFF PASS ege_top, 29
+groups passed**, with an empty pending list. Routing passes with no marker
+(585 on `top_r14l`), lvs with no short (49), drc with no violation in the
+deck's 258 rules (100 markers), and setup and hold are met (+14.2 ps at SS,
++6.1 ps at FF), with no slew pin, 1.70% and 1.99% of drop, port skew within
+44.4 ps, and 29 of 30 and 20 of 20 mutants caught. Two things that
+sign-off says of its own checks stand with that pass: its drc group ran
+the deck on 339 of the die's 1,691 windows (`--seed` draws others), and it
+leaves 570,241 markers of 19 rules that stock blocks break too unjudged;
+asap7 has no LVS deck, so lvs traced the GDS's metal to the cells' pins.
+Flat timing with the coupling between the levels passes (+7.2 ps setup,
++3.7 ps hold), every scan chain flushes, and the physical checks pass. No `make signoff` from a
+clean checkout has been run on these commits, and the hand-off views of
+`top_r17f` were not written (`make views` was last run on `top_r14l`); the
+figures in `doc/integration.rst` are still release 1.0's.
 
 The RTL was frozen at commit `450c89d`. One change at the top level has been
 made since, in commit `1d1672e`. The top's stations and table registers load
@@ -70,28 +75,27 @@ to 118 ps late in the clock tree and spread the top's port registers 79.0 ps
 because the table read into the resolve stage missed setup by 24.8 ps at SS.
 No port's cycle timing changed, and the slice's RTL is as frozen. The commits
 after `f660062` add bench checks, proofs and documents, and the flow changes
-of `top_r13` to `top_r15` and the ECO of `top_r14l`; none changes the RTL.
+of `top_r13` to `top_r17f`; none changes the RTL.
 
-Open on `top_r14l`, each with its row in `signoff/pending`:
+Open and weak points on `top_r17f`:
 
-- Top routing: 585 checker markers, 49 LVS shorts and 8 drc rule items
-  with 100 markers. 375 of the markers lie within 5 um of the west edge,
-  242 of them at y = 115 to 120 um, in pin access beside AR station 5 and
-  R station 4, whose cells the placer put against the AXI pins of ports 4
-  and 5. A region that kept the AR stations on the slice side (`top_r15`)
-  cleared the pins' first 5 um but jammed the block's interior (3,740
-  violations), and rerouting the nets there alone with every other wire
-  held (`top_r14h`, `top_r14j`) left more violations than it started
-  from. 72 are M6 shorts on reserved tracks at y = 9.8 to 10.2 um over
-  slices 0 to 3, where the track assignment merged five crossings at AR
-  mid station 4 into one signal on one track; the fix is in
-  `runs/top_r14l.rst` and needs a run from the floorplan. Global routing
-  was started with 12,025 overflow, not zero.
-- Held wires: the ECO's route holds every kept wire as special wiring, and
-  the router does not judge every rule against special wiring, so its own
-  count (55, 16 and 8 violations in the three rounds) is far below what
-  sign-off then finds. Each round added corner-spacing and end-of-line
-  markers beside kept wires.
+- Release: the top's SIGNOFF PASS comes from a run in the working tree on
+  a top built stage by stage by hand. No `make signoff` from a clean
+  checkout has been run on these commits, so no release is declared after
+  1.0, and neither level has yet passed from a clean checkout of them.
+- Global routing still starts with 11,851 overflow (M6 7,731, M5 2,609),
+  not zero; the detailed router clears it in its own passes.
+- Memory: the ECO's third round, routed against the kept wires as ordinary
+  nets, peaked at 40.3 GB at 12 threads in its guides-tiles passes (the
+  top's own detailed route: 26.9 GB), so nothing large may run beside it on
+  this 48 GB machine. Its first trial, on `top_r14i`'s first round, stopped
+  at DRT-1231 (a kept net's pin without an access point); the route step
+  now retries with that net's wire taken off, and on `top_r17` none stopped
+  it.
+- Reserved tracks over slice 0 are 85.9% used (812 of 945, bus nets 798,
+  `make reserved-use` on `top_r17f`), above the bus plan's 85% once scan,
+  clock and reset nets are counted; no track is shared and no net leaves
+  them.
 - One mutant survives the top's mutants group: `clk` inverted at the clock
   gate of entry 2 of slice 0's row queue, which then loads half a cycle
   early. `make formal-rowq` proves by k-induction that the row queue's
@@ -110,9 +114,9 @@ Open on `top_r14l`, each with its row in `signoff/pending`:
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at. The runs are
-recorded in `runs/`. The figures of `top_r14l` are those of its whole
+recorded in `runs/`. The figures of `top_r17f` are those of its whole
 sign-off and of the project checks run on it in the working tree at commit
-`b460c7e`, on `top_r14`'s routed database (`0d2f705`); those of `top_r12`,
+`1e4a544` (`runs/top_r17.rst`); those of `top_r12`,
 release 1.0's `make signoff` at `f660062`; the
 bench, coverage and mutant figures those of CI and of the whole sign-off
 runs.
@@ -120,22 +124,22 @@ runs.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +4.6 ps setup at SS (output path; +33.3 ps inside), +3.7 ps hold at FF, both modes met | `slice_r5`, sign-off at `bda52c6` |
-| Core clock, top | 888 ps | +10.1 ps setup at SS, +9.3 ps hold at FF, both modes (`top_r14g`: +9.4 and +9.3 ps; `top_r14` before the ECO and the flavor swaps: -67.7 and -0.8 ps; `top_r12`, release 1.0: -115.4 and +5.3 ps) | `top_r14l` sign-off at `b460c7e` |
+| Core clock, top | 888 ps | +14.2 ps setup at SS, +6.1 ps hold at FF, both modes (`top_r14l`: +10.1 and +9.3 ps; `top_r14` before the ECO and the flavor swaps: -67.7 and -0.8 ps; `top_r12`, release 1.0: -115.4 and +5.3 ps) | `top_r17f` sign-off at `1e4a544` |
 | Registers across a slice boundary | within 30 ps | port registers within the 44.4 ps window at every corner (clocks group passes); at SS the top's registers beside slices 0, 4, 5 and 7 lie within the slices' own range or up to 19.3 ps after it, beside slice 3 up to 36.5 ps after it (743.8 to 761.4 ps against 652.2 to 724.9 ps; flow's extraction) | `top_r14` sign-off and route report (`runs/top_r13.rst`) |
 | Ring clock | 5 ns, asynchronous | met in the slice | `slice_r5` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
 | Slice cells | about 24,000 (estimate) | 42,143 placed after routing (36,801 at synthesis) | `slice_r5` |
-| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 61,239 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r14l`, `make check-slvt` |
+| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 61,542 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r17f`, `make check-slvt` |
 | Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.3% | `make check-util` (`slice_r5`) |
-| SLVT share | at most 35% of cells | 17.4% (slice), 25.2% (top, 15,405 of 61,239), 18.6% overall | `make check-slvt` (`slice_r5`, `top_r14l`) |
-| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r14l`) |
+| SLVT share | at most 35% of cells | 17.4% (slice), 24.9% (top, 15,336 of 61,542), 18.6% overall | `make check-slvt` (`slice_r5`, `top_r17f`) |
+| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r17f`) |
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
 | Reserved M6 tracks | empty in the routed slice, supplies included | 0 of 8,890 M6 shapes too close | `make check-reserved` (`slice_r5`) |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.76% VDD and 1.99% VSS; sums 2.58% and 2.79% | `slice_r5` sign-off, `top_r14l` sign-off, `make check-ir-sum` |
-| Flat timing, both modes | met with extracted parasitics | +5.1 ps setup at SS in func, +5.3 ps hold at FF, shift met, with the coupling between the levels on the reserved M6 tracks (`top_r14g`: -15.7 ps setup; `top_r12`: -133.6 ps setup, hold met) | `make flat-timing` on `top_r14l` with `slice_r5` |
-| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r14l`) |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.70% VDD and 1.99% VSS; sums 2.52% and 2.79% | `slice_r5` sign-off, `top_r17f` sign-off, `make check-ir-sum` |
+| Flat timing, both modes | met with extracted parasitics | +7.2 ps setup at SS in func, +3.7 ps hold, shift met, with the coupling between the levels on the reserved M6 tracks (`top_r14l`: +5.1 and +5.3 ps; `top_r12`: -133.6 ps setup, hold met) | `make flat-timing` on `top_r17f` with `slice_r5` |
+| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r17f`) |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r12` sign-off; the slice's `signoff --only mutants` at `add8766` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r17f` sign-off; the slice's `signoff --only mutants` at `add8766` |
 
 ## Using it
 
@@ -151,7 +155,7 @@ protocol models.
 | `make signoff` | both levels from the RTL to GDS, the hand-off views of both levels and their read-back, `signoff run` in full on both levels, and the project's own checks below (outside CI, some hours) |
 | `make slice-final`, `make slice-views`, `make top-final` | the flow of each level under `build/flow/`; the top's final steps begin with the flavor swaps on the routed top (`top_vt_eco.tcl`) |
 | `make views`, `make views-check` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) in `build/views/`, and their read-back in OpenROAD and KLayout |
-| `make top-eco` | the slew ECO on the routed top in three rounds (each chosen on an extracted copy, replayed on the routed database, and only the touched nets routed again with every other wire held), then the flavor swaps, in `build/flow/ege_top_eco/`, whose final views then replace the top's; part of `make signoff` |
+| `make top-eco` | the slew ECO on the routed top in three rounds (each chosen on an extracted copy and replayed on the routed database; the first two route only the touched nets with every other wire held, the third routes them against the kept wires as ordinary nets and repairs every marker), a clock spine net that changes tracks over a slice routed again in one row, then the flavor swaps, in `build/flow/ege_top_eco/`, whose final views then replace the top's; part of `make signoff` |
 | `make physical-checks` | starting utilization, SLVT share, channel widths, reserved M6 tracks and the summed IR drop |
 | `make scan-flush`, `make flat-timing` | a shift through every chain of the final netlists, and flat timing of the top with every slice |
 | `make fourstate`, `make latency` | the four-state reset simulation and the per-slice latency measurement |
