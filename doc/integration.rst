@@ -368,21 +368,23 @@ Flat timing with the coupling between the levels gives -133.6 ps of setup at
 SS (section Slices in the top). Every figure in these notes comes from that
 top and from ``slice_r5`` unless it names another run.
 
-A later top, ``top_r14l``, is the top of record since release 1.0. Its
-hand-off views were written by ``make views`` in the working tree at commit
-``2eb9d08`` and read back by ``make views-check`` (``VIEWS ege_top PASS``),
-but the figures and files above stay release 1.0's. It is ``top_r14`` (commit ``0d2f705``, run in the
-working tree, not from a clean checkout) with the top's slew ECO and final
-steps of commit ``b460c7e``: three rounds of slew repair replayed on the
-routed database with only the touched nets routed again, then swaps
-between the cells' R, L and SL flavors. Its whole sign-off meets setup and
-hold in both modes (+10.1 ps at SS, +9.3 ps at FF) and the slew limit at
-every corner, and lists 585 checker markers (72 M6 shorts), 49 LVS
-shorts and 8 drc rule items with 100 markers; its static drop is 1.76% on VDD and 1.99% on VSS, and flat timing with the
-coupling between the levels meets setup and hold (+5.1 ps at SS, +5.3 ps
-at FF). Its M9 straps stand 0.8 um further west than ``top_r12``'s, centred
-on the bump columns, its repeaters are BUFx8, and 25.2% of its cells are
-SLVT.
+A later top, ``top_r17f`` (``runs/top_r17.rst``), is the top of record
+since release 1.0, and its whole sign-off in the working tree at commit
+``1e4a544`` ends in SIGNOFF PASS with 29 groups passed and nothing pending:
+no checker marker, no LVS short, no drc violation on the windows that the
+deck ran on, setup and hold met in both modes (+14.2 ps at SS, +6.1 ps at
+FF), the slew limit met at every corner, and 1.70% of static drop on VDD
+and 1.99% on VSS. Flat timing with the coupling between the levels meets
+setup and hold (+7.2 ps at SS, +3.7 ps). Its hand-off views were written by
+``make views`` in the working tree at commit ``6b65d3d`` and read back by
+``make views-check`` (``VIEWS ege_top PASS``), but the figures and files
+above stay release 1.0's. It was built from global placement on by hand
+with the scripts of its commits, not by a ``make signoff`` from a clean
+checkout. Against ``top_r12`` its crossings keep one reserved track each,
+the gates after the R west stations stand beside their lane pins on slice
+0, the ECO's last round routes against every kept wire, its M9 straps stand
+0.8 um further west, centred on the bump columns, its repeaters are BUFx8,
+and 24.9% of its cells are SLVT.
 
 The following rest on estimates or were not checked:
 

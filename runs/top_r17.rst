@@ -312,6 +312,10 @@ The project's checks on ``top_r17f`` in the working tree:
   slice, and the summed drop (VDD 0.82 + 1.70 = 2.52%, VSS 0.80 + 1.99 =
   2.79%) pass.
 - ``make reserved-use``: see above.
+- ``make views views-check`` in the working tree at ``6b65d3d``: both
+  levels' hand-off views written and read back (``VIEWS ege_slice PASS``,
+  ``VIEWS ege_top PASS``; the GDS holds the slice's 197 cells, placed 8
+  times, with none that differ).
 
 ``top_r17f`` is the top of record. Picture: ``runs/img/top_route17f.png``.
 

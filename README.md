@@ -63,9 +63,10 @@ leaves 570,241 markers of 19 rules that stock blocks break too unjudged;
 asap7 has no LVS deck, so lvs traced the GDS's metal to the cells' pins.
 Flat timing with the coupling between the levels passes (+7.2 ps setup,
 +3.7 ps hold), every scan chain flushes, and the physical checks pass. No `make signoff` from a
-clean checkout has been run on these commits, and the hand-off views of
-`top_r17f` were not written (`make views` was last run on `top_r14l`); the
-figures in `doc/integration.rst` are still release 1.0's.
+clean checkout has been run on these commits. `make views views-check`
+wrote and read back `top_r17f`'s hand-off views in the working tree at
+`6b65d3d` (every check passes), but the figures in `doc/integration.rst`
+are still release 1.0's.
 
 The RTL was frozen at commit `450c89d`. One change at the top level has been
 made since, in commit `1d1672e`. The top's stations and table registers load
