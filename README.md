@@ -62,8 +62,9 @@ the deck on 339 of the die's 1,691 windows (`--seed` draws others), and it
 leaves 570,241 markers of 19 rules that stock blocks break too unjudged;
 asap7 has no LVS deck, so lvs traced the GDS's metal to the cells' pins.
 Flat timing with the coupling between the levels passes (+7.2 ps setup,
-+3.7 ps hold), every scan chain flushes, and the physical checks pass. No `make signoff` from a
-clean checkout has been run on these commits. `make views views-check`
++3.7 ps hold), every scan chain flushes, and the physical checks pass.
+No `make signoff` from a clean checkout has been run on these commits.
+`make views views-check`
 wrote and read back `top_r17f`'s hand-off views in the working tree at
 `6b65d3d` (every check passes), but the figures in `doc/integration.rst`
 are still release 1.0's.
