@@ -287,7 +287,7 @@ Items of note from its report:
 - drc: 0 violations over the deck's 258 rules. The group ran the deck on
   339 of the die's 1,691 windows (``--seed`` draws others), and it does
   not judge 570,241 markers of 19 rules that, as it notes, stock blocks
-  break too. No other seed was run.
+  break too. A second draw (``--seed 2``) also passes; see below.
 - slack: setup +14.2 ps at SS (``axi_arready[5]`` into
   ``u_ar_west_5/out_data[10]``), hold +6.1 ps at FF.
 - electrical: no slew or capacitance pin over at SS, TT or FF (worst slew
@@ -333,7 +333,11 @@ What was not done
 - ``ECO_KEPT_WIRES=routed`` was run once to its end (``top_r17``'s third
   round); the retry after DRT-1231 ran only on ``top_r16a``, whose second
   start was stopped.
-- The drc group's other windows (``--seed``) were not drawn.
+- The drc group was run once more alone on another draw of windows
+  (``signoff run signoff/ege_top.toml --only drc --seed 2 -j 6``, 41
+  minutes): ``PASS drc 3 of 3 items passed``, again on 339 of the 1,691
+  windows (568,398 markers of the 19 unjudged rules). The two draws
+  together do not cover the die; no further seed was run.
 - Global routing still ends with 11,851 overflow; the flow keeps it and the
   detailed router clears it.
 - The ECO's third round peaked at 40.3 GB. ``make signoff`` runs steps

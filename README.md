@@ -58,7 +58,8 @@ deck's 258 rules (100 markers), and setup and hold are met (+14.2 ps at SS,
 +6.1 ps at FF), with no slew pin, 1.70% and 1.99% of drop, port skew within
 44.4 ps, and 29 of 30 and 20 of 20 mutants caught. Two things that
 sign-off says of its own checks stand with that pass: its drc group ran
-the deck on 339 of the die's 1,691 windows (`--seed` draws others), and it
+the deck on 339 of the die's 1,691 windows (a second draw, `--only drc
+--seed 2`, passes too), and it
 leaves 570,241 markers of 19 rules that stock blocks break too unjudged;
 asap7 has no LVS deck, so lvs traced the GDS's metal to the cells' pins.
 Flat timing with the coupling between the levels passes (+7.2 ps setup,
