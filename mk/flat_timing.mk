@@ -90,6 +90,8 @@ flat-timing-placed-top:
 # on the flat design with the same parasitics, in func mode at both corners.
 BOUNDARY_SKEW_LIMIT_PS ?= 30
 BOUNDARY_SKEW_OUT ?= $(FLAT_BUILD)/boundary_skew
+# 1: also write each port's register pairs (pairs.txt) for scripts/flat_timing/skew_plan.py
+BOUNDARY_SKEW_DUMP ?= 0
 BOUNDARY_SKEW_CORNERS ?= slow fast
 BOUNDARY_SKEW_SLICES ?= 8
 FLAT_SLICE_DEF ?= $(FLAT_SLICE_RESULTS)/6_final.def
@@ -116,6 +118,7 @@ for corner in slow fast; do \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
     FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SLICE_DEF=$(FLAT_SLICE_DEF) \
     FLAT_SDC=constraints/ege_top.sdc BOUNDARY_SKEW_LIMIT_PS=$(2) BOUNDARY_SKEW_SLICES=$(4) \
+    BOUNDARY_SKEW_DUMP=$(BOUNDARY_SKEW_DUMP) \
     timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing/boundary_skew.tcl > $(1)/$$corner/sta.log 2>&1 || status=$$?; \
   echo "session $$(( $$(date +%s) - start )) s, status $$status" >> $(1)/$$corner/sta.log; \
   verdict=$$(tail -1 $(1)/$$corner/boundary_skew.rpt 2>/dev/null || true); \
@@ -151,3 +154,36 @@ boundary-skew: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 boundary-skew-test: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 	! ( $(call boundary_skew,$(BOUNDARY_SKEW_OUT)/bad,1,slow,$(BOUNDARY_SKEW_SLICES)) ) > /dev/null
 	grep -E '^BOUNDARY SKEW FAIL: .*u_slice_[0-7] (west|east) -?[0-9.]+ ps over 1 ps' $(BOUNDARY_SKEW_OUT)/bad/boundary_skew.rpt
+
+# ring_clk arrivals on the routed top at each corner (scripts/ring_clk_arrival.tcl):
+# the slices' ring_clk pins and the top's ring registers, in $(RING_CLK_OUT)/ring_clk.rpt.
+# A corner whose session fails or gives no result fails the target.
+RING_CLK_OUT ?= $(FLAT_BUILD)/ring_clk
+RING_TOP_RESULTS ?= $(FLAT_TOP_RESULTS)
+RING_SLICE_RESULTS ?= $(FLAT_SLICE_RESULTS)
+
+define ring_clk_arrival
+rm -rf $(1); mkdir -p $(1); \
+for corner in slow typical fast; do \
+  case $$corner in slow) group=WC ;; typical) group=TC ;; fast) group=BC ;; esac; \
+  libs=$$(cd $(1) && env -u MAKEFLAGS -u MAKELEVEL make -f $(FLOW_HOME)/Makefile --no-print-directory \
+    DESIGN_CONFIG=$(CURDIR)/flow/ege_top/config.mk WORK_HOME=$$PWD print-$${group}_NLDM_LIB_FILES | sed 's/^[^:]*: //'); \
+  [ -n "$${libs// }" ] || { echo "ring_clk arrival: $$corner: no Liberty files from the flow"; exit 1; }; \
+  RING_CORNER=$$corner RING_TOP_RESULTS=$(2) RING_SLICE_RESULTS=$(3) RING_LIBS="$$libs" \
+    timeout 1800 openroad -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/ring_clk_arrival.tcl \
+    > $(1)/$$corner.log 2>&1 || { echo "ring_clk arrival: $$corner session failed ($(1)/$$corner.log)"; exit 1; }; \
+  grep -q "^RING_CLK DONE $$corner" $(1)/$$corner.log || { echo "ring_clk arrival: $$corner gave no result"; exit 1; }; \
+  sed -n '/^ege_top routed/,/^RING_CLK DONE/p' $(1)/$$corner.log | grep -v '^RING_CLK DONE' >> $(1)/ring_clk.rpt; \
+done; \
+cat $(1)/ring_clk.rpt
+endef
+
+.PHONY: ring-clk-arrival ring-clk-arrival-test
+ring-clk-arrival:
+	$(call ring_clk_arrival,$(RING_CLK_OUT),$(RING_TOP_RESULTS),$(RING_SLICE_RESULTS))
+
+# The same on a top results folder without a database must fail.
+ring-clk-arrival-test:
+	mkdir -p $(RING_CLK_OUT)/empty
+	! ( $(call ring_clk_arrival,$(RING_CLK_OUT)/bad,$(RING_CLK_OUT)/empty,$(RING_SLICE_RESULTS)) ) > /dev/null 2>&1
+	@echo "ring-clk-arrival-test: a top without a database fails as it should"

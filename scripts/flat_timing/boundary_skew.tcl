@@ -155,6 +155,26 @@ proc extremes {registers} {
   return [list $low $high]
 }
 
+# With BOUNDARY_SKEW_DUMP=1 every port's launching and capturing registers
+# and their arrivals go to pairs.txt, with each slice's clk pin arrival read
+# at the first cells behind it, for scripts/flat_timing/skew_plan.py.
+set dump ""
+if {[info exists ::env(BOUNDARY_SKEW_DUMP)] && $::env(BOUNDARY_SKEW_DUMP) eq "1"} {
+  set dump [open $out/pairs.txt w]
+  foreach slice $slices {
+    set name [get_full_name $slice]
+    set late ""
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name/clk]] {
+      if {![$pin is_leaf] || ![$pin is_load]} continue
+      set time [clock_arrival $pin]
+      if {$time ne "" && ($late eq "" || $time > $late)} {
+        set late $time
+      }
+    }
+    puts $dump "pin $name $late"
+  }
+}
+
 # slice instances
 set names {}
 foreach slice $slices {
@@ -234,6 +254,15 @@ foreach name $names {
       incr counts(open)
       continue
     }
+    if {$dump ne ""} {
+      puts $dump "port $name $boundary $port"
+      foreach register $launch {
+        puts $dump "launch $register $arrival_of($register) $kind($register)"
+      }
+      foreach register $capture {
+        puts $dump "capture $register $arrival_of($register) $kind($register)"
+      }
+    }
     set lane [expr {[string first $name/ [lindex $launch 0]] != 0 && [string first $name/ [lindex $capture 0]] != 0}]
     set registers {}
     set gates {}
@@ -261,6 +290,9 @@ foreach name $names {
   }
 }
 set elapsed [expr {[clock seconds] - $start}]
+if {$dump ne ""} {
+  close $dump
+}
 
 # report and verdict
 proc figure {key} {
