@@ -7,7 +7,7 @@ endif
 TOP_CTS := $(call stamp,ege_top,cts,flow/ege_top/config.mk constraints/ege_top.sdc \
   $(addprefix flow/scripts/,top_cts_pre.tcl top_clock_spine.tcl top_cts_post.tcl top_hold_cells.tcl top_areas.tcl),$(TOP_PLACE))
 TOP_GRT := $(call stamp,ege_top,grt,flow/ege_top/config.mk \
-  $(addprefix flow/scripts/,top_global_route.tcl top_grt_pre.tcl top_grt_post.tcl top_hold_cells.tcl top_areas.tcl),$(TOP_CTS))
+  $(addprefix flow/scripts/,top_global_route.tcl top_grt_pre.tcl top_grt_post.tcl top_hold_cells.tcl top_areas.tcl top_clock_leaves.tcl),$(TOP_CTS))
 TOP_ROUTE := $(call stamp,ege_top,route,flow/ege_top/config.mk flow/scripts/top_drt_pre.tcl flow/scripts/top_drt_post.tcl \
   flow/scripts/top_guides.tcl,$(TOP_GRT))
 TOP_FINAL := $(call stamp,ege_top,final,flow/ege_top/config.mk flow/scripts/top_final_report_pre.tcl \

@@ -125,9 +125,32 @@ export HOLD_SLACK_MARGIN = 15
 # lanes lost the same time in flat timing (-99.8 ps on top_r11, -133.6 ps on
 # top_r12 at SS). With two buffers fewer than top_r11's counts flat setup
 # read -109.8 ps (run top_r13), the worst path again a west-to-mid hop.
-export TAP_DELAYS = 0 0 4 3 5 2 8 3
+#
+# The registers on both sides of every slice boundary must lie within 30 ps
+# (specification, section Clocks). On top_r17f the slices' pins spread over
+# 449.9 to 522.1 ps at SS: slice 4 hangs on four pad hops in channel 3|4
+# and slice 5 on three in channel 4|5, and the pad wires there carry about
+# twice the capacitance of the pads in the other channels, so both pins came
+# late, and the boundary from slice 4 to slice 3 read 62.4 ps (make
+# boundary-skew). Each of slices 1, 4 and 5 now has one pad hop fewer and a
+# delay buffer before its pin (about -12, -49 and -33 ps), and channel 3|4,
+# channel 4|5 and the east block one tap delay fewer (about -28 ps each).
+# The offsets come from the register pairs that the boundary check walks on
+# top_r17f, each slice's own registers taken relative to its pin.
+export TAP_DELAYS = 0 0 4 2 5 1 8 2
 export GATE_DELAYS =
-export SLICE_HOP_TRIMS =
+export SLICE_HOP_TRIMS = 1 -1 4 -1 5 -1
+export SLICE_PIN_DELAYS = 1 1 4 1 5 1
+# The builder balances each area's tree on placement estimates, and the
+# global routes then load some of its branches more: the west block's
+# registers spread over 38.7 ps at SS on top_r17f, which alone puts slice
+# 0's west boundary over 30 ps. Each area's leaf buffers are resized on the
+# global routes towards the upper quartile of the area's leaf arrivals
+# (top_clock_leaves.tcl).
+export CLOCK_LEAF_TOLERANCE = 2
+export CLOCK_LEAF_SLEW = 60
+export CLOCK_LEAF_PASSES = 2
+export CLOCK_LEAF_QUANTILE = 0.75
 export TOP_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -13,7 +13,9 @@
 # each area's registers level with the slices' own, whose trees are longer.
 # GATE_DELAYS does the same for the clock gates of an area, and
 # SLICE_HOP_TRIMS (area, hops) shortens a slice's pad chain where the pad
-# hops, slower than the spine's, leave its pin late.
+# hops, slower than the spine's, leave its pin late, and SLICE_PIN_DELAYS
+# (area, buffers) puts delay buffers between the pad chain and the slice's
+# pin, so that a pin can move by less than a pad hop.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set spine_master [$db findMaster BUFx24_ASAP7_75t_L]
@@ -92,6 +94,7 @@ proc pad {spine_master name x middle swing hops net} {
 set tap_delays [dict create {*}$::env(TAP_DELAYS)]
 set gate_delays [dict create {*}$::env(GATE_DELAYS)]
 set hop_trims [dict create {*}$::env(SLICE_HOP_TRIMS)]
+set pin_delays [dict create {*}$::env(SLICE_PIN_DELAYS)]
 set ::clock_tap_nets {}
 for {set area 0} {$area < [llength $spots]} {incr area} {
   set x [lindex $spots $area]
@@ -99,9 +102,16 @@ for {set area 0} {$area < [llength $spots]} {incr area} {
   if {$area < [llength $slices]} {
     set trim [expr {[dict exists $hop_trims $area] ? [dict get $hop_trims $area] : 0}]
     set pin [[lindex $slices $area 2] findITerm clk]
-    $pin disconnect
-    $pin connect [pad $spine_master clk_slice_pad_$area [expr {$x - 2160}] $middle $swing \
+    set pin_net [pad $spine_master clk_slice_pad_$area [expr {$x - 2160}] $middle $swing \
       [expr {$hops + $trim}] [dict get $spine $area]]
+    set delays [expr {[dict exists $pin_delays $area] ? [dict get $pin_delays $area] : 0}]
+    for {set delay 0} {$delay < $delays} {incr delay} {
+      set pin_net [new_buffer $delay_master clk_slice_delay_${area}_$delay [expr {$x - 2160}] \
+        [expr {$middle - 2160 * ($delay + 2)}] $pin_net]
+    }
+    $pin disconnect
+    $pin connect $pin_net
+    utl::info FLW 1143 "clk slice [[lindex $slices $area 2] getName]: [expr {$hops + $trim}] pad hops and $delays delay buffers"
   }
   if {![dict exists $sinks $area]} continue
   set pad_net [pad $spine_master clk_area_pad_$area [expr {$x + 2160}] $middle $swing $hops [dict get $spine $area]]

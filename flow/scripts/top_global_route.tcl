@@ -22,6 +22,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Each area's clock leaves levelled on the global routes (top_clock_leaves.tcl)
+source [file join [file dirname [info script]] top_clock_leaves.tcl]
+clock_leaf_balance $::env(CLOCK_LEAF_TOLERANCE) $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_LEAF_PASSES) $::env(CLOCK_LEAF_QUANTILE)
+report_worst_slack -max
+report_worst_slack -min
+
 # Delay cells on paths that miss setup on the global routes step down while
 # their pins keep 5 ps of hold slack at every corner (top_hold_cells.tcl),
 # here ahead of detailed routing: done by the ECO on the routed top (run
