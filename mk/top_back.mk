@@ -91,7 +91,7 @@ $(TOP_ROUTE_REPORT): $(TOP_FINAL)
 # would overwrite.
 TOP_ECO_DIR := $(FLOW_BUILD)/ege_top_eco
 TOP_ECO := $(call stamp,ege_top,eco,flow/ege_top/config.mk constraints/ege_top.sdc \
-  $(addprefix flow/scripts/,top_eco.tcl top_spine_fix.tcl top_vt_eco.tcl top_vt_swap.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl) \
+  $(addprefix flow/scripts/,top_eco.tcl top_clock_trim.tcl top_spine_fix.tcl top_vt_eco.tcl top_vt_swap.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl) \
   flow/scripts/top_final_report_pre.tcl $(FLOW_BUILD)/ege_slice/results/6_final.gds,$(TOP_ROUTE))
 
 define orfs_eco
@@ -114,10 +114,21 @@ $(TOP_ECO): $(TOP_ROUTE)
 	rm -rf $(TOP_ECO_DIR)
 	mkdir -p $(TOP_ECO_DIR)/results
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/4_cts.sdc $(TOP_ECO_DIR)/results/
-	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 ECO_SLEW_MARGIN=5 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_choose run
-	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 \
+	trim="$$(sed -n 's/^export CLOCK_TRIM *= *//p' flow/ege_top/config.mk)"; \
+	if [ -n "$$trim" ]; then \
+	  $(orfs_eco) ECO_INPUT=5_route ECO_OUTPUT=5_clk RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_trim.tcl RUN_LOG_NAME_STEM=clock_trim run && \
+	  $(orfs_eco) ECO_STEP=apply ECO_INPUT=5_route ECO_OUTPUT=5_clk \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=clock_trim_apply run && \
+	  $(orfs_eco) ECO_STEP=route ECO_INPUT=5_route ECO_OUTPUT=5_clk NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=clock_trim_route run; \
+	else \
+	  cp $(TOP_ECO_DIR)/results/5_route.odb $(TOP_ECO_DIR)/results/5_clk.odb && \
+	  cp $(TOP_ECO_DIR)/results/5_route.sdc $(TOP_ECO_DIR)/results/5_clk.sdc; \
+	fi
+	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_clk ECO_OUTPUT=5_eco_1 ECO_SLEW_MARGIN=5 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_choose run
+	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_clk ECO_OUTPUT=5_eco_1 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_apply run
-	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
+	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_clk ECO_OUTPUT=5_eco_1 NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_route run
 	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_2 ECO_SLEW_MARGIN=5 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_2_choose run
 	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_2 \

@@ -151,6 +151,14 @@ export CLOCK_LEAF_TOLERANCE = 2
 export CLOCK_LEAF_SLEW = 60
 export CLOCK_LEAF_PASSES = 2
 export CLOCK_LEAF_QUANTILE = 0.75
+# Clock trim on the routed top, ahead of the ECO (top_clock_trim.tcl):
+# (domain, ps) pairs, a slice's pin driver (S1 to S7) or an area's tap
+# (W, M34, M45, E) resized in place towards the shift. On top_r18's routed
+# top the boundary check read 30.8 ps at SS and 31.7 ps at FF (slices 3
+# to 4 and a west-to-mid lane), and scripts/flat_timing/skew_plan.py gave
+# 25.2 ps for these shifts from its register pairs (23.0 ps at best with
+# every domain free, 24.6 ps with no domain more than 4 ps earlier).
+export CLOCK_TRIM = W -4 M34 6 S1 6 S4 6 S2 -4 S3 -4
 export TOP_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -129,11 +129,17 @@ def largest(corners, shifts):
     return worst
 
 
-def bound(corners, names):
+def bound(corners, names, limits=None):
     # smallest largest skew over all shifts: difference constraints,
-    # feasibility by Bellman-Ford, bisection on the limit
+    # feasibility by Bellman-Ford, bisection on the limit; limits gives a
+    # domain's shift a range against S0, which stays where it is
+    limits = limits or {}
+
     def feasible(limit):
         edges = []
+        for name, (low, high) in limits.items():
+            edges.append(("S0", name, high))
+            edges.append((name, "S0", -low))
         for corner, (pins, pairs, ratio) in corners.items():
             for (source, sink), (low, high) in pairs.items():
                 offset = base(pins, sink) - base(pins, source)
@@ -179,10 +185,19 @@ def main():
     parser.add_argument("fast")
     parser.add_argument("--shift", action="append", help="DOMAIN=PS at the slow corner (S0..S7, W, M34, M45, E)")
     parser.add_argument("--compress", action="append", help="AREA=FACTOR for an area's own spread")
+    parser.add_argument("--range", action="append", help="DOMAIN=LOW:HIGH, the shifts that the search may give a domain")
     parser.add_argument("--fast-ratio", type=float, default=0.70)
     parser.add_argument("--limit", type=float, default=30.0)
     options = parser.parse_args()
     shifts = parse_pairs(options.shift, "--shift")
+    limits = {}
+    for item in options.range or []:
+        name, _, span = item.partition("=")
+        try:
+            low, high = (float(value) for value in span.split(":"))
+        except ValueError:
+            sys.exit(f"--range {item}: expected DOMAIN=LOW:HIGH")
+        limits[name] = (low, high)
     compress = parse_pairs(options.compress, "--compress")
 
     corners = {}
@@ -205,7 +220,10 @@ def main():
     if shifts:
         after, where = largest(corners, shifts)
         print(f"largest skew with the shifts {after:.1f} ps ({where[0]}, {where[1]} -> {where[2]})")
-    best, distance = bound(corners, names)
+    for name in limits:
+        if name not in names:
+            sys.exit(f"--range {name}: no such domain ({' '.join(names)})")
+    best, distance = bound(corners, names, limits)
     if best is None:
         print("no shifts bring every pair within 500 ps")
         return 1
