@@ -639,11 +639,15 @@ if {$::env(ECO_STEP) eq "route"} {
 
   set unguided 0
   set rerouted 0
+  set guided 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
     incr rerouted
     if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
       incr unguided
+    }
+    if {[llength [$net getGuides]] > 0} {
+      incr guided
     }
   }
   if {$unguided} {
@@ -651,55 +655,64 @@ if {$::env(ECO_STEP) eq "route"} {
   }
   utl::info FLW 1108 "$rerouted nets to route"
 
-  # Stored pin access
-  # The router takes the access points stored in the database without their
-  # link to it. The held nets' pins kept those points, and writing the
-  # result stopped at them (DRT-0300, preferred access point not found), so
-  # every stored point is cleared and the router works out the ones that it
-  # needs, as it would from a DEF.
-  set indexes {}
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
+  # With no net to route that has a guide (only nets of one pin, which
+  # need no wire), the router, which stops without guides (DRT-0626, the
+  # spine step of run top_r18, which had no spine net to move), does not
+  # run and the database is written again.
+  if {$guided == 0} {
+    utl::info FLW 1147 "no net to route has a guide; the router does not run"
+    set ::strap_blockages {}
+  } else {
+    # Stored pin access
+    # The router takes the access points stored in the database without their
+    # link to it. The held nets' pins kept those points, and writing the
+    # result stopped at them (DRT-0300, preferred access point not found), so
+    # every stored point is cleared and the router works out the ones that it
+    # needs, as it would from a DEF.
+    set indexes {}
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+      if {[$inst getPinAccessIdx] >= 0} {
+        dict set indexes [$inst getMaster] [$inst getPinAccessIdx] 1
+      }
     }
-    if {[$inst getPinAccessIdx] >= 0} {
-      dict set indexes [$inst getMaster] [$inst getPinAccessIdx] 1
+    dict for {master used} $indexes {
+      foreach index [dict keys $used] {
+        $master clearPinAccess $index
+      }
     }
-  }
-  dict for {master used} $indexes {
-    foreach index [dict keys $used] {
-      $master clearPinAccess $index
-    }
-  }
 
-  # the slices' supply straps held as obstructions, as in the flow's route
-  source [file join [file dirname [info script]] top_drt_pre.tcl]
-  # A kept routed net can stop the router in its first pass with DRT-1231, a
-  # pin without an access point in the router's window (u_tile_east_7's
-  # spare flops on top_r16a, twelve minutes in). Such a net loses its wire
-  # and the route starts again, up to ECO_ROUTE_ATTEMPTS times.
-  set attempts [expr {$kept_as eq "routed" && [info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 1}]
-  set route_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {
-      log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/${eco_output}_maze.log \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-    } message]} break
-    if {$attempt >= $attempts || ![string match *DRT-1231* $message]} {
-      error $message
+    # the slices' supply straps held as obstructions, as in the flow's route
+    source [file join [file dirname [info script]] top_drt_pre.tcl]
+    # A kept routed net can stop the router in its first pass with DRT-1231, a
+    # pin without an access point in the router's window (u_tile_east_7's
+    # spare flops on top_r16a, twelve minutes in). Such a net loses its wire
+    # and the route starts again, up to ECO_ROUTE_ATTEMPTS times.
+    set attempts [expr {$kept_as eq "routed" && [info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 1}]
+    set route_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    for {set attempt 1} {1} {incr attempt} {
+      if {![catch {
+        log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt \
+          -output_maze $::env(RESULTS_DIR)/${eco_output}_maze.log \
+          -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+      } message]} break
+      if {$attempt >= $attempts || ![string match *DRT-1231* $message]} {
+        error $message
+      }
+      set stream [open $route_log]
+      set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+      close $stream
+      set pin [lindex $found end]
+      set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [regsub {^.*/} $pin {}]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+        utl::error FLW 1131 "DRT-1231 on pin '$pin', which is on no kept routed net"
+      }
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      utl::warn FLW 1130 "route $attempt stopped at $pin without an access point: [[$iterm getNet] getName] loses its wire, route again"
     }
-    set stream [open $route_log]
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    set pin [lindex $found end]
-    set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [regsub {^.*/} $pin {}]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-      utl::error FLW 1131 "DRT-1231 on pin '$pin', which is on no kept routed net"
-    }
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-    utl::warn FLW 1130 "route $attempt stopped at $pin without an access point: [[$iterm getNet] getName] loses its wire, route again"
   }
   source [file join [file dirname [info script]] top_drt_post.tcl]
 

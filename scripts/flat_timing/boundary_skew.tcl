@@ -369,7 +369,7 @@ puts $file "data ports $counts(ports), $counts(open) of them without a register 
 puts $file "ports at the far end of a path $counts(port), register pins on ring_clk $counts(other_clock)"
 puts $file "clock pins timed [array size arrival_of], pair search $elapsed s"
 if {![llength $failures]} {
-  puts $file [format "PASS %s: largest |skew| %.1f ps, limit %s ps" $corner abs($largest) $limit]
+  puts $file [format "PASS %s: largest |skew| %.1f ps, limit %s ps" $corner [expr {abs($largest)}] $limit]
 } else {
   puts $file "FAIL $corner: [join $failures {; }]"
 }
