@@ -96,8 +96,11 @@ east   1,217  the eight ``tile_*`` links, ``ring_out_*``
 =====  =====  ==============================================================
 
 Slice i drives AXI port i and tile link i, bits [i*W +: W] of each vector,
-and slice 0 is the westmost. The compute array must read the eight tile links
-in turn to restore the index order.
+and slice 0 is the westmost. Full rate holds while the read latency, from the
+AR handshake to the first R beat at the port, is at most 54 cycles on ports 0
+to 3 and 52 on ports 4 to 7 (specification, section Outstanding fetches and
+staging cover). The compute array must read the eight tile links in turn to
+restore the index order.
 
 
 Clocks and resets

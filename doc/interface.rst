@@ -143,10 +143,11 @@ Lane bits   Field
 
 A beat is transferred when ``idx_valid`` and ``idx_ready`` are both high, and
 ``idx_data`` must stay stable while ``idx_valid`` is high and ``idx_ready``
-low. A beat may carry zero, one or two valid lanes, and a beat with none is
-taken and has no effect. Indices are numbered over valid lanes from reset, lane
-0 first, and index n goes to slice n mod 8. For example, table 3 row 5 in lane
-0 is ``idx_data[63:0]`` = ``64'h0000_0013_0000_0005``.
+low. ``idx_valid`` may fall again before ``idx_ready`` is high, and the beat
+is then not taken. A beat may carry zero, one or two valid lanes, and a beat
+with none is taken and has no effect. Indices are numbered over valid lanes
+from reset, lane 0 first, and index n goes to slice n mod 8. For example, table
+3 row 5 in lane 0 is ``idx_data[63:0]`` = ``64'h0000_0013_0000_0005``.
 
 A beat is taken whole. Both of its indices are steered in the same cycle, and
 only when the slices of all its valid lanes hold a credit.
@@ -157,7 +158,9 @@ beats before the first credits come back. Those beats wait in the index port
 and are steered once the credits arrive. Later ``idx_ready`` can be low for a
 beat whose target slices hold credits, so a testbench must not predict it
 cycle by cycle. Because the slices take indices in turn, a stalled tile link
-stops the whole index stream once its slice's request FIFO is full.
+stops the whole index stream once its slice's request FIFO is full. After a
+stall, 2,000 rows per 1,000 cycles holds again once the stalled slice's backlog
+has drained, which needs a pause in the input.
 
 
 Tables
@@ -345,14 +348,16 @@ tiles are then not specified.
 Register ring
 -------------
 
-The ring carries 32-bit words on ``ring_clk`` with a valid bit and no ready. A
-frame is a header word followed by a data word in the very next cycle, and
-frames may follow each other with no idle cycle. A header without a valid data
-word in the next cycle applies no write. It still travels the ring alone, and
-its target node marks it taken, so the host must always send the data word in
-the very next cycle. There are nine nodes: the master node (hop 0)
-in the top, then slice k at hop k + 1. Every node registers every word once, so
-a word leaves on ``ring_out_*`` 9 cycles after it entered on ``ring_in_*``.
+The ring carries 32-bit words on ``ring_clk`` with a valid bit and no ready.
+``ring_clk`` may be stopped while no frame is on the ring, and index traffic
+does not need it. A frame is a header word followed by a data word in the very
+next cycle, and frames may follow each other with no idle cycle. A header
+without a valid data word in the next cycle applies no write. It still travels
+the ring alone, and its target node marks it taken, so the host must always
+send the data word in the very next cycle. There are nine nodes: the master
+node (hop 0) in the top, then slice k at hop k + 1. Every node registers every
+word once, so a word leaves on ``ring_out_*`` 9 cycles after it entered on
+``ring_in_*``.
 
 =========  ==============================================================
 Bits       Header field
@@ -374,9 +379,10 @@ header ``0x23000000`` and comes back as ``0x2A800000`` with the status in its
 data word.
 
 A write loads the node's held address and data and starts a crossing into the
-core domain, where it is applied once. The node is busy until the crossing has
-finished. A write that arrives while the node is busy is dropped and sets the
-node's overrun flag.
+core domain, where it is applied once. This holds for every write, even one
+that changes no register. The node is busy until the crossing has finished. A
+write that arrives while the node is busy is dropped and sets the node's
+overrun flag.
 
 Writes to one node must be at least **7 ring cycles** apart, counted from
 header to header at ``ring_in``. A write 6 cycles after the previous one is
@@ -455,12 +461,12 @@ After ``ring_rst_n`` rises, ring words are taken from the third rising edge of
 A core reset alone clears the tables, and the host must write them again. A
 write that arrives during the core reset keeps its node busy and is applied
 when the reset ends. So is a write whose request the core side has not yet
-taken when the reset starts. A write that the core side has already applied is
-cleared with the other registers, even though its node can still show busy
-while the handshake ends. The table therefore ends at the written value or at
-its reset value, and is never written in part. A ring reset alone leaves
-the tables as they are, and a write caught by it is applied whole or not at
-all. The overrun and busy flags are cleared.
+taken when the reset starts. A write that the core side applied just before
+the reset is applied again when the reset ends if its request is still raised
+then, and is otherwise cleared with the other registers. The table therefore
+ends whole, at the written value or at its reset value. A ring reset alone
+leaves the tables as they are, and a write caught by it is applied whole or not
+at all. The overrun and busy flags are cleared.
 
 
 Initial credits
@@ -495,9 +501,10 @@ Last   15    16    17    18    19    20    21    22
 The counters are not visible at the ports, but the index stream shows them. A
 beat that waits in the index port for credits is steered as if the port had
 taken it at the edge that counts the first credit of the highest-numbered slice
-it needs, or one edge after the beat ahead of it if that is later. Its tiles then leave
-exactly as many cycles after that edge as they would after the same beat taken
-by an idle strip that holds credits.
+it needs, or one edge after the beat ahead of it if that is later. Its tiles
+then leave exactly as many cycles after that edge as they would after the same
+beat taken by an idle strip that holds credits. A beat with no valid lane needs
+no credit and counts as a beat ahead.
 
 For example, we offer beats from the first cycle after the reset. The first
 holds one index, for slice 0, and is taken at the 4th edge, the first at which
@@ -521,10 +528,11 @@ A fill and a lookup in one set
    between its decision and its SRAM read, so a hit always reads the line it
    matched, and the two proceed on different ways. If both ways are held the
    miss waits, and so does every lookup behind it. Of two free ways the miss
-   replaces an invalid one (way 0 before way 1), else the less recently used.
-   A fill beat writes the SRAM in its cycle, and a lookup that needed to read
-   then reads one cycle later. Tile order and contents do not depend on any of
-   this, which shows only in the fill traffic.
+   replaces an invalid one (way 0 before way 1), else the less recently used. A
+   hit and a new fill make their way the more recently used, and a join changes
+   nothing. A fill beat writes the SRAM in its cycle, and a lookup that needed
+   to read then reads one cycle later. Tile order and contents do not depend on
+   any of this, which shows only in the fill traffic.
 
 A row whose two entries lie in two lines
    The slice looks up both lines, and each may hit or miss on its own. The

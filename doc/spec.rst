@@ -158,9 +158,10 @@ slice.
 * A way is held from a lookup's decision until its SRAM read, and a fill's own
   lookup holds the fill's way until the fill ends. A miss takes a way that no
   lookup holds. If both are free it takes an invalid way first (way 0 before
-  way 1), else the set's less recently used way. If no way is free, no fill
-  entry is free or the lookup queue is full, the lookup is compared again in
-  the next cycle and everything behind it waits.
+  way 1), else the set's less recently used way. A hit and a new fill make
+  their way the more recently used, and a join changes nothing. If no way is
+  free, no fill entry is free or the lookup queue is full, the lookup is
+  compared again in the next cycle and everything behind it waits.
 * A hit and a fill in one set proceed together, the hit on the other way.
 * A lookup that finds its line's fill in flight at its decision joins that
   fill and sends no second one, also when the decision falls in the cycle of
@@ -778,11 +779,15 @@ cycle of its latch.
 A core reset alone clears every pipeline, credit, tag and valid bit, fill
 entry, fetch slot, staging pointer, table register, station and the core side
 of each ring handshake. SRAM contents are kept and never used, since the valid
-bits are clear. The ring keeps forwarding frames. A write that is crossing into
-a node during the core reset keeps the node busy and is applied once the core
-leaves reset, even if the core had applied it just before the reset. The AXI
-interconnect must be reset with the core domain, because outstanding reads are
-abandoned, and a tile cut short by the reset is not completed.
+bits are clear. The ring keeps forwarding frames. The ring side keeps a write's
+request raised until it has seen the acknowledge, and a write whose request is
+raised when the core leaves reset is applied then. A write that the core side
+applied just before the reset is applied again when the reset ends if its
+request is still raised then, and is otherwise cleared with the other
+registers. The table therefore ends whole, at the written value or at its reset
+value. The AXI interconnect must be reset with the core domain, because
+outstanding reads are abandoned, and a tile cut short by the reset is not
+completed.
 
 These are the edges after ``rst_n`` rises, counted as rising ``clk`` edges at
 which ``rst_n`` is high:

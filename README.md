@@ -132,6 +132,7 @@ coverage and mutant figures those of CI and of the whole sign-off runs.
 | Registers across a slice boundary | within 30 ps | **missed**: 62.4 ps at SS and 51.2 ps at FF between registers that a path through a slice port joins (slices 3 and 4, `u_slice_4/u_credit` to `u_slice_3/u_credit`), every boundary over 30 ps, from the slices' `clk` pins at 449.9 to 522.1 ps (SS); port registers stay within the 44.4 ps window at every corner (clocks group passes); the route report's coarser reading was 39.8 ps beside slice 3 | `make boundary-skew` on `top_r17f` at `1e22b7c`, `signoff/pending` |
 | Ring clock | 5 ns, asynchronous | met in the slice | `slice_r5` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
+| Read latency at full rate, 16 outstanding fetches | requirement: under about 64 cycles (estimate); specification: 56 cycles at the slice pins, which is 54 at AXI ports 0 to 3 and 52 at ports 4 to 7, from the AR handshake to the first R beat (section Outstanding fetches and staging cover) | 52 cycles, the largest fixed latency on all eight ports that keeps full rate; the 54 of ports 0 to 3 is derived, not measured apart | bench `+test=latency` |
 | Slice cells | about 24,000 (estimate) | 42,143 placed after routing (36,801 at synthesis) | `slice_r5` |
 | Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 61,542 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r17f`, `make check-slvt` |
 | Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.3% | `make check-util` (`slice_r5`) |
