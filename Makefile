@@ -14,7 +14,7 @@ all: ci
 # flow up to the top's early run is the longest chain, so the bench and the
 # mutants run at a lower priority.
 CI_STEPS := lock bench model-test mutants slice-global-place ci-flow:slice-global-place \
-  check-floorplan-test:slice-global-place early-slice:slice-global-place early-top:slice-global-place
+  check-floorplan-test:slice-global-place check-floorplan-missing-test early-slice:slice-global-place early-top:slice-global-place
 ci:
 	STEP_PARALLEL=1 STEP_NICE="bench mutants" scripts/ci_steps.sh $(CI_STEPS)
 
@@ -26,11 +26,12 @@ ci:
 # scan flush and flat timing beside the top's sign-off. The top ends with its
 # slew ECO (make top-eco), whose final views replace the top's. The top's
 # sign-off waits for the slice's, whose report its levels check reads, and
-# the physical checks for both (the IR sum). The boundary skew reads flat
-# timing's extractions.
+# the physical checks for both (the IR sum). The boundary skew and the
+# scan_en timing read flat timing's extractions.
 SIGNOFF_STEPS := slice-final slice-views:slice-final top-eco:slice-views views:top-eco views-check:views \
   signoff-slice:slice-views signoff-top:top-eco,signoff-slice physical-checks:signoff-top \
-  scan-flush:top-eco flat-timing:top-eco boundary-skew:flat-timing fourstate latency formal
+  check-floorplan:top-eco scan-flush:top-eco flat-timing:top-eco boundary-skew:flat-timing \
+  scan-en-timing:flat-timing fourstate latency formal
 signoff:
 	STEP_PARALLEL=1 STEP_LOGS=build/signoff/steps STEP_NAME=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
 

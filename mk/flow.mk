@@ -57,7 +57,7 @@ TOP_PLACE := $(call stamp,ege_top,place,flow/ege_top/config.mk \
 TOP_REPORT := $(call stamp,ege_top,report,flow/scripts/report_place.tcl,$(TOP_PLACE))
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract top-synth top-floorplan \
-  top-place ci-flow check-floorplan check-floorplan-test
+  top-place ci-flow check-floorplan check-floorplan-test check-floorplan-missing-test
 
 slice-synth: $(SLICE_SYNTH)
 slice-floorplan: $(SLICE_FLOORPLAN)
@@ -72,7 +72,7 @@ top-place: $(TOP_PLACE) $(TOP_REPORT)
 ci-flow: $(SLICE_GLOBAL_PLACE)
 	$(call orfs,ege_slice) RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks run
 	! grep -E 'STA-[0-9]+.*(not found|matched nothing)|^Warning: There (is|are) ' $(FLOW_BUILD)/ege_slice/logs/ci_checks.log | grep -v 'STA-1111'
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=3_3_place_gp FLOORPLAN_LEVELS=ege_slice
 
 $(SLICE_SYNTH):
 	rm -f $(FLOW_BUILD)/ege_slice/stamps/synth.*
@@ -158,12 +158,32 @@ check_floorplan = FLOORPLAN_LEVEL=$(1) FLOORPLAN_CONFIG=$(2) \
   FLOORPLAN_ODB=$(FLOW_BUILD)/$(1)/results/$(FLOORPLAN_STAGE).odb \
   openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
+# CI checks the slice at global placement, and make signoff both placed levels.
+# A level without its database fails.
+FLOORPLAN_LEVELS ?= ege_slice ege_top
 check-floorplan:
-	$(call check_floorplan,ege_slice,flow/ege_slice/config.mk)
-	test ! -e $(FLOW_BUILD)/ege_top/results/$(FLOORPLAN_STAGE).odb || $(call check_floorplan,ege_top,flow/ege_top/config.mk)
+	failed=""; \
+	for level in $(FLOORPLAN_LEVELS); do \
+	  echo "floorplan check: $$level at $(FLOORPLAN_STAGE)"; \
+	  if [ ! -e $(FLOW_BUILD)/$$level/results/$(FLOORPLAN_STAGE).odb ]; then \
+	    echo "FAIL $$level: no database $(FLOW_BUILD)/$$level/results/$(FLOORPLAN_STAGE).odb"; \
+	    failed="$$failed $$level"; \
+	    continue; \
+	  fi; \
+	  $(call check_floorplan,$$level,flow/$$level/config.mk) || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FLOORPLAN FAIL:$$failed"; exit 1; fi; \
+	echo "FLOORPLAN PASS: $(FLOORPLAN_LEVELS)"
 
 # The check must fail on settings that route the slice on M7.
 check-floorplan-test: FLOORPLAN_STAGE = 3_3_place_gp
 check-floorplan-test: $(SLICE_GLOBAL_PLACE)
 	! $(call check_floorplan,ege_slice,tests/cases/floorplan_m7_slice/config.mk) > $(FLOW_BUILD)/check_floorplan_test.log
 	grep -q '^FAIL routing_layers' $(FLOW_BUILD)/check_floorplan_test.log
+
+# It must also fail on a level whose database is missing.
+check-floorplan-missing-test:
+	mkdir -p $(FLOW_BUILD)
+	! $(MAKE) --no-print-directory check-floorplan FLOORPLAN_LEVELS=ege_top FLOORPLAN_STAGE=no_such_stage \
+	  > $(FLOW_BUILD)/check_floorplan_missing.log 2>&1
+	grep -q '^FAIL ege_top: no database .*/ege_top/results/no_such_stage.odb$$' $(FLOW_BUILD)/check_floorplan_missing.log
