@@ -1,8 +1,9 @@
 # ege_slice constraints, ps and fF
 source /opt/signoff/sdc.tcl
 
-# Sign-off sets SIGNOFF_MODE to func or shift. The flow runs without it: func
-# clocks with scan_en left free, so that shift paths are repaired as well.
+# Sign-off sets SIGNOFF_MODE to func or shift, and make scan-en-timing to
+# scan_en. The flow runs without it: func clocks with scan_en left free, so
+# that shift paths are repaired as well.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -12,7 +13,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # clocks
-if {$mode eq "shift"} {
+if {$mode in {shift scan_en}} {
   set clk_period 10000
   set ring_period 10000
 } else {
@@ -41,11 +42,15 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode: scan flops take SI and every clock gate is held open.
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "scan_en"} {
+  # scan_en mode: the port is free and timed at the shift period into every
+  # SE pin, flop and clock gate alike.
 } elseif {![info exists ::timing_view]} {
   # The flow's own runs leave scan_en free so that shift paths get hold
-  # repair. It switches only around shift, which sign-off times at 10 ns, so
-  # its setup is not held to the 888 ps core cycle here. The timing views
-  # keep its arcs for the top.
+  # repair. scan_en switches only while the clocks run at the shift period,
+  # and its setup at that period is timed in the scan_en mode, so it is not
+  # held to the 888 ps core cycle here. The timing views keep its arcs for
+  # the top.
   set_false_path -setup -from [get_ports scan_en]
 }
 
@@ -109,6 +114,17 @@ set_input_delay {*}$ring_clock -max [expr {0.5 * $ring_period}] [get_ports {scan
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_clock -max [expr {0.5 * $ring_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]
+
+# scan_en also reaches the ring-domain flops of chain 7, whose budget counts
+# from the ring_clk edge. The scan_en mode times scan_en alone, each flop
+# against its own clock, so the paths between the clocks are false here and
+# left to the func mode.
+if {$mode eq "scan_en"} {
+  set_input_delay {*}$ring_clock -max [expr {0.5 * $ring_period}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -to [get_clocks clk]
+}
 
 # resets
 # rst_n and ring_rst_n are asynchronous at the pins and reach only the reset

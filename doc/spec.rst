@@ -845,7 +845,11 @@ Modes and scan
 In ``func`` mode ``scan_en`` is low, ``clk`` runs at 888 ps and ``ring_clk`` at
 5 ns. In ``shift`` mode ``scan_en`` is high, both clocks run at 10 ns, every
 scan flop takes its scan input and every clock gate is held open. Both resets
-are held high during shift.
+are held high during shift. Both modes hold ``scan_en`` constant, so it is
+timed in a third mode, ``scan_en``, with the clocks at 10 ns and the port
+free. Its input delay of half the period counts from ``clk`` for the core
+flops and from ``ring_clk`` for chain 7, and it must meet setup and hold at
+every SE pin of the scan flops and clock gates (``make scan-en-timing``).
 
 Scan uses eight chains, with ``scan_in[7:0]`` and ``scan_out[7:0]`` both on
 the west edge. Each chain runs east through the eight slices, slice to slice
@@ -939,6 +943,9 @@ scan shift through every chain of both      ``make scan-flush``
 final netlists
 flat timing, slow and fast corners, both    ``make flat-timing``
 modes
+``scan_en`` into every SE pin at the 10 ns  ``make scan-en-timing``
+shift period with the port free, both
+levels and flat, slow and fast corners
 four-state reset simulation (Icarus)        ``make fourstate``
 station latency per slice                   ``make latency``
 proof of the index port's head table        ``make formal``
@@ -956,8 +963,10 @@ the design, and sees a wrong table only in the addresses and tiles at the ports.
 ``-test`` added (``make physical-checks-test`` for the five), which runs it on a
 failing input and passes only when the check fails as expected. ``make signoff``
 builds both levels to GDS with the slice's views, runs the ``signoff`` command
-at both levels and then every check in the table except the floorplan check,
-which CI runs. It takes hours and runs outside CI.
+at both levels and then every check in the table, the floorplan check on both
+placed levels. CI runs the floorplan check on the slice at global placement,
+since it places no top. A level whose database is missing fails the check.
+``make signoff`` takes hours and runs outside CI.
 
 
 Open figures

@@ -36,8 +36,9 @@ set_propagated_clock [all_clocks]
 # sta passes no clock edge through an integrated clock gate whose enable or
 # test enable is held at 1, which in shift mode leaves every gated register
 # untimed. The shift session therefore holds the scan flops' SE pins at 1 in
-# place of the scan_en port, so that the gates stay free. scan_en is static
-# while the chains shift, so its paths into the gates are false.
+# place of the scan_en port, so that the gates stay free. scan_en's own paths
+# into the gates are left out here, because make scan-en-timing times them
+# with the port free.
 set gates {}
 set flops {}
 if {$mode eq "shift"} {
