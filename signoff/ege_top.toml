@@ -70,7 +70,8 @@ reason = "the raw resets go to every slice's reset pins, and each slice takes th
 # The slice ties these outputs low, so its timing view has no arc for them.
 [[crossing]]
 scheme = "static"
-from = ["u_slice_*.axi_araddr", "u_slice_*.axi_arid"]
+from = ["u_slice_*.axi_araddr[0]", "u_slice_*.axi_araddr[1]", "u_slice_*.axi_araddr[2]",
+        "u_slice_*.axi_araddr[3]", "u_slice_*.axi_arid[4]"]
 reason = "axi_araddr[3:0] and axi_arid[4] of every slice are constant zero (16-byte beats, lookup IDs below 16 and fill IDs from 32)"
 
 [[crossing]]
