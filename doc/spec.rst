@@ -684,16 +684,22 @@ with the registers inside the slices.
 
 ``clk`` enters at mid-height on the west edge. A feed of one BUFx24 in each
 area carries it to channel 3|4, in the middle of the strip, and from there two
-chains of one BUFx24 an area run to the west block and to the east block. One
+chains of one BUFx24 an area run to the west and to the east block. One
 buffer and about 100 um of wire make a hop, which costs about 52 to 80 ps at
 the slow corner with estimated parasitics. A spine run from the pin to the
 east end loses a hop at every channel (``top_cts_s`` below), and neighbouring
-slices would be a hop apart. Every consumer is therefore given the same four hops from channel
-3|4. An area that the chain reaches after k hops adds a pad of 4 - k BUFx24s,
-placed in that area alternately 50 um above and below mid-height. Each
-slice's ``clk`` pin hangs on the pad of the area west of it. For example,
-slice 0's pin hangs on the chain's last buffer in the west block, with no
-pad, and slice 4's on a pad of four buffers in channel 3|4.
+slices would be a hop apart. Every area is therefore brought to four hops
+from channel 3|4 by a pad. An area that the chain reaches after k hops adds
+a pad of 4 - k BUFx24s, placed in that area alternately 50 um above and below
+mid-height. Each slice's ``clk`` pin hangs on the pad of the area west of it.
+For example, slice 0's pin hangs on the chain's last buffer in the west
+block, with no pad.
+
+A pad hop up or down a channel is slower than a spine hop, and the pad wires
+in channels 3|4 and 4|5 carry about twice the capacitance of the others, so
+slices 1, 4 and 5 take one pad hop fewer and a BUFx4 between the pad and
+the pin instead. Slice 4's pin thus hangs on three pad hops and a BUFx4, and
+so do slices 1 and 5 on theirs.
 
 The top's own ``clk`` sinks of an area hang on a tap buffer (BUFx12) behind a
 pad of their own. The stock clock tree builder is given only the taps and
@@ -708,10 +714,21 @@ make up the difference in each area with registers of the top.
 Area            Delay buffers
 ==============  =============
 west block      0
-channel 3|4     3
-channel 4|5     5
-east block      4
+channel 3|4     2
+channel 4|5     1
+east block      2
 ==============  =============
+
+The builder balances each local tree on placement estimates, and the global
+routes then load some branches more. After global routing the leaf buffers of
+each area are therefore resized towards the upper quartile of that area's leaf
+arrivals (within 2 ps, slew at most 60 ps, two passes). On the routed top,
+ahead of the slew ECO, a last trim resizes in place the buffer that drives
+the pins of slices 1 to 4 and the taps of the west block and channel 3|4,
+each towards a fixed shift (west block -4 ps, channel 3|4 +6 ps, slices 1
+and 4 +6 ps, slices 2 and 3 -4 ps, at the slow corner). The trim takes the
+buffer of any threshold voltage whose extracted arrival comes closest to the
+shift.
 
 The top has no clock gates. The data registers of the AR and tile stages and
 the table registers load through an enable, a mux in front of each flop that
@@ -732,10 +749,6 @@ Moving the gates ahead on branches of their own brought the banks level, but
 a gate clocked ahead of the registers that drive its enable takes that lead
 off the enable path, and run ``top_r10`` lost 180 ps there. We therefore
 removed the gates at the top rather than tune their trees.
-
-Slice 4's pin, four pad hops from the spine, also comes 70 ps after
-the other slices' pins, because a pad hop of 100 um up or down the channel
-costs about 74 ps at the slow corner and a spine hop about 54.
 
 The trial trees below were built on the placed top and timed at the slow
 corner with estimated parasitics, before any repair.
