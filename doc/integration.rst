@@ -137,53 +137,46 @@ typical, 112.2 to 154.3 fast).
 In the top, from the ``clk`` port to each slice's ``clk`` pin, the figures
 are the latest arrivals under the 5% derate, as the flow's route report of
 each corner gives them (``route_slow.rpt``, ``route_typical.rpt`` and
-``route_fast.rpt``) for run ``top_r17f``, read in the working tree at commit
-``1e4a544``:
+``route_fast.rpt``) for run ``top_r19``, ``make signoff`` at commit
+``2241031``:
 
 =====  =====  =====  =====
 Slice  SS     TT     FF
 =====  =====  =====  =====
-0      449.9  357.0  302.6
-1      460.5  368.3  314.7
-2      457.2  365.8  312.6
-3      464.1  373.6  320.6
-4      522.1  425.4  368.1
-5      490.7  396.2  340.8
-6      461.6  368.7  314.5
-7      453.2  359.4  305.2
+0      437.1  348.2  295.4
+1      439.9  343.8  287.5
+2      443.3  354.0  301.5
+3      454.7  365.6  313.3
+4      471.8  373.3  314.7
+5      466.3  371.4  315.0
+6      452.9  362.7  309.5
+7      444.1  353.2  300.0
 =====  =====  =====  =====
 
-Slice 4 comes last, at 522.1 ps at SS, and slice 5 next at 490.7 ps,
-against 449.9 to 464.1 ps for the others. The same reports put a slice's
-registers at its pin's arrival plus the range of the slice view's own tree,
-and list the top's registers within 12 um of the slice. Only the west
-block, channels 3|4 and 4|5 and the east block hold ``clk`` registers of the
-top, so slices 1, 2 and 6 have none beside them. At SS:
+The same reports put a slice's registers at its pin's arrival plus the
+range of the slice view's own tree, and list the top's registers within
+12 um of the slice. Only the west block, channels 3|4 and 4|5 and the east
+block hold ``clk`` registers of the top, so slices 1, 2 and 6 have none
+beside them. At SS:
 
 =====  ====================  =====================
 Slice  slice's registers     top's registers beside
 =====  ====================  =====================
-0      633.7 to 706.5        673.2 to 711.2
-1      644.3 to 717.1        \-
-2      641.1 to 713.8        \-
-3      647.9 to 720.7        748.9 to 760.5
-4      705.9 to 778.6        729.0 to 760.5
-5      674.5 to 747.2        729.0 to 743.8
-6      645.5 to 718.2        \-
-7      637.1 to 709.8        707.5 to 733.9
+0      620.9 to 693.7        677.2 to 700.0
+1      623.7 to 696.5        \-
+2      627.1 to 699.9        \-
+3      638.6 to 711.3        712.6 to 722.8
+4      655.6 to 728.4        708.1 to 723.3
+5      650.1 to 722.9        708.1 to 723.3
+6      636.8 to 709.5        \-
+7      628.0 to 700.7        688.8 to 705.2
 =====  ====================  =====================
 
-The top's registers beside a slice fall within that slice's range or just
-after it, with two exceptions. Channel 3|4's stations serve slices 4 to 7
-and lie within slice 4's range, but up to 39.8 ps after slice 3's last
-register at SS (34.2 ps at TT, 28.1 ps at FF). The east block lies up to
-24.1 ps after slice 7's last register at SS, 17.1 ps at TT and 10.9 ps at
-FF. Sign-off's clocks group on ``top_r17f`` keeps the top's 4,444 ``clk``
-port registers within 35.5 ps of their mean at SS (44.4 ps allowed). In
-release 1.0 (``top_r12``) slices 4 and 5 came last at 520.4 and 532.2 ps,
-and on ``top_r10`` the tile stations lay 92 to 139 ps late, mostly from
-their gated banks, which the top no longer has (specification, section
-Clocks).
+``make boundary-skew`` puts the registers that a path through a slice port
+joins within 27.0 ps of each other at SS and 28.1 ps at FF (30 ps
+allowed). The chip's tree should deliver ``clk`` to the slice pins of the
+block with the skew it has at the block's ``clk`` port, since these
+arrivals already hold the balance across the boundaries.
 
 The route reports give ``clk`` only. ``ring_clk`` on ``top_r17f`` was read
 with ``scripts/ring_clk_arrival.tcl`` at commit ``c73fcb8`` in the same way
@@ -292,18 +285,18 @@ Level  Measured from                VDD     VSS     Share  Run
 =====  ===========================  ======  ======  =====  ===============================
 slice  its M6 supply pins           0.82%   0.80%   1.0%   ``slice_r5``, sign-off of the
                                                            release run
-top    the bumps, to the slice      1.70%   1.99%   2.0%   ``top_r17f``, sign-off at
-       pins and the top's cells                            ``1e4a544``
-sum                                 2.52%   2.79%   3%     ``make check-ir-sum`` on
-                                                           ``top_r17f`` at ``1e4a544``
+top    the bumps, to the slice      1.66%   1.95%   2.0%   ``top_r19``, sign-off in
+       pins and the top's cells                            ``make signoff`` at ``2241031``
+sum                                 2.47%   2.76%   3%     ``make check-ir-sum`` on
+                                                           ``top_r19`` at ``2241031``
 =====  ===========================  ======  ======  =====  ===============================
 
 The slice's row comes from the release run, the whole ``make signoff`` at
-commit ``f660062``. The top's row and the sum come from ``top_r17f``'s whole
-sign-off and physical checks in the working tree at commit ``1e4a544``. The
+commit ``f660062``. The top's row and the sum come from ``top_r19``'s
+``make signoff`` at commit ``2241031``. On ``top_r17f`` the
 worst nodes of both rails are clock buffers of the east block within 9 um of
 the east edge (VDD 11.9 mV at x = 873.1 um, VSS 13.9 mV at x = 879.4 um). On
-the workload the strip draws 461.0 mW, 412.2 mW of it in the eight slices
+the workload the strip draws 459.2 mW on ``top_r19`` (461.0 mW on ``top_r17f``), 412.2 mW of it in the eight slices
 (51.5 mW each, the slice's own sign-off figure). The solver feeds each site
 as a 1.6 um square of the M9 strap under its bump. In release 1.0 the top
 (``top_r12``) missed its 2.0% on VSS with 2.05%, at clock buffers within 6 um
@@ -341,8 +334,13 @@ A top wire on a reserved track runs 0.064 um from the slice's lane and strap
 tracks on either side. The levels' own sign-off runs extract each level alone
 and leave that coupling out. Flat timing now includes it, because it
 extracts each level again with the other's shapes beside it
-(``runs/flat_coupling.rst``). ``make flat-timing`` on ``top_r17f`` with
-``slice_r5`` (working tree at commit ``1e4a544``) ends in FLAT PASS. Setup
+(``runs/flat_coupling.rst``). ``make flat-timing`` on ``top_r19`` with
+``slice_r5`` (``make signoff`` at ``2241031``) ends in FLAT FAIL: setup
+-8.1 ps at SS in ``func`` mode (``u_ar_west_7/in_ready`` into
+``u_ar_mid_7``'s data register, through the lanes of slices 0 to 3), and
+hold -3.7 ps at FF in ``func`` and -1.8 ps in ``shift`` (``idx_data`` into
+the index port's entry register). On ``top_r17f``, before the tree was
+levelled across the slice boundaries, the same step ended in FLAT PASS. Setup
 is met by +7.2 ps at SS in ``func`` mode (``axi_arready[5]`` into the AR west
 station of slice 5), and by +14.3 ps on the worst path through a slice pin
 (the ready of AR mid station 7 into slice 7's AR queue). Hold is met by
@@ -384,41 +382,26 @@ netlists.
 Estimates and open checks
 -------------------------
 
-The top of record is ``top_r17f`` (``runs/top_r17.rst``) with ``slice_r5``.
-Its whole sign-off (``signoff run signoff/ege_top.toml --record``) ran in the
-working tree at commit ``1e4a544`` and ends in SIGNOFF PASS with 29 groups
-passed and nothing pending. The slice's own sign-off ends in SIGNOFF PASS
-in release 1.0's ``make signoff`` (commit ``f660062``). On ``top_r17f``
-sign-off reports:
+The top of record is ``top_r19`` (``runs/top_r19.rst``) with ``slice_r5``,
+built by ``make signoff`` from a clean checkout of commit ``2241031``. Both
+levels end in SIGNOFF PASS there (28 and 29 groups). On ``top_r19`` sign-off
+reports:
 
-* setup met by +14.2 ps at SS (``axi_arready[5]`` into the AR west station
-  of slice 5) and hold by +6.1 ps at FF, in both modes,
+* setup met by +9.0 ps at SS and hold by +6.9 ps at FF, in both modes,
 * no slew or capacitance pin over its limit at SS, TT or FF,
 * no marker of the router's checker, no open net and no LVS short,
-* no drc violation on the 339 of 1,691 windows that the deck ran on (a
-  second draw of 339 windows passes too),
-* 1.70% of static drop on VDD and 1.99% on VSS against the top's 2.0%.
+* no drc violation on the 339 of 1,691 windows that the deck ran on,
+* 1.66% of static drop on VDD and 1.95% on VSS against the top's 2.0%.
 
-Flat timing with the coupling between the levels is met by +7.2 ps of setup
-and +3.7 ps of hold (section Slices in the top). The top's hand-off views
-were written by ``make views`` and read back by ``make views-check``
-(``VIEWS ege_top PASS``) in the working tree at commit ``6b65d3d``. Every
-figure in these notes comes from ``top_r17f`` and ``slice_r5`` unless it
-names another run.
-
-Release 1.1 (commit ``5ff4084``, ``runs/release_1_1.rst``) rebuilt both
-levels from a clean checkout with ``make signoff`` bit for bit as
-``slice_r5`` and ``top_r17f``. Both sign off there and in their release
-runs, and every project check of that run passes. The block is still not
-signed off, because a check added after it, ``make boundary-skew``, finds the
-``clk`` skew across the slice boundaries at 62.4 ps at SS and 51.2 ps at FF
-against the 30 ps of the specification (section Clocks). The slices' ``clk``
-pins arrive 449.9 to 522.1 ps at SS, with slice 4 58.0 ps after slice 3,
-since the top's tree was balanced for the port registers' 44.4 ps window
-only. Setup and hold on those paths are met in flat timing, so no path
-fails, but the spread uses margin that the port budgets had kept for the
-wires. Release 1.0 (commit ``f660062``) signed
-off the slice only.
+The block is not signed off, because flat timing with the coupling between
+the levels misses by 8.1 ps of setup at SS (slice 7's AR lane from the west
+block into channel 3|4) and 3.7 ps of hold at FF (``idx_data`` into the
+index port's entry register). The boundary skew, ``scan_en`` at the shift
+period, the floorplan of both levels, scan flush, the views and their
+read-back, and the physical checks pass in the same run. Release 1.1
+(commit ``5ff4084``) rebuilt ``top_r17f``, which met flat timing but missed
+the boundary skew with 62.4 ps at SS. Figures in these notes come from
+``top_r19`` and ``slice_r5`` unless they name another run.
 
 The following rest on estimates or were not checked:
 
@@ -436,9 +419,9 @@ The following rest on estimates or were not checked:
   from one extraction of the merged layout. The slice's is pessimistic where
   a reserved track stays empty, and OpenSTA grounds every coupling
   capacitor, so no crosstalk was analysed.
-* The ``ring_clk`` arrivals come from a script run by hand on
-  ``top_r17f``. No make target runs it, so they are not read again on a
-  rebuilt top.
+* The ``ring_clk`` arrivals and the reserved-track use are ``top_r17f``'s.
+  ``make ring-clk-arrival`` and ``make reserved-use`` were not run on
+  ``top_r19``.
 * ASAP7 has no LVS deck. Sign-off's lvs group traces the GDS's metal and vias
   to the cells' pins and does not look inside ``ege_slice``.
 * The drc group ran the deck on two draws of 339 windows each, which together

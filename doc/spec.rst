@@ -698,8 +698,8 @@ block, with no pad.
 A pad hop up or down a channel is slower than a spine hop, and the pad wires
 in channels 3|4 and 4|5 carry about twice the capacitance of the others, so
 slices 1, 4 and 5 take one pad hop fewer and a BUFx4 between the pad and
-the pin instead. Slice 4's pin thus hangs on three pad hops and a BUFx4, and
-so do slices 1 and 5 on theirs.
+the pin instead. Slice 4's pin thus hangs on three pad hops and a BUFx4
+instead of four pad hops.
 
 The top's own ``clk`` sinks of an area hang on a tap buffer (BUFx12) behind a
 pad of their own. The stock clock tree builder is given only the taps and

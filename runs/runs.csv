@@ -49,3 +49,6 @@ grt_m000,ege_top,"as grt_m060 with TOP_GRT_CHANNEL_M6=0: channel gcells over on 
 rel1_1_slice,ege_slice,"release 1.1: make signoff from a clean checkout of 5ff4084 rebuilt slice_r5 bit for bit (same 6_final.odb); SIGNOFF PASS with 28 groups, and SIGNOFF PASS in signoff run --release",4.6,0.0,3.7,0,0,6065,42143,release_1_1.rst
 rel1_1_top,ege_top,"release 1.1: make signoff from a clean checkout of 5ff4084 (4 h 28 min, 13 steps passed) rebuilt top_r17f bit for bit (same 5_route.odb and 6_final.odb); SIGNOFF PASS with 29 groups, flat timing, scan flush, views and physical checks pass; release run SIGNOFF PASS with 29 groups (routed timing; slow corner)",14.2,0.0,24.9,11851,0,8940.56,61542,release_1_1.rst
 boundary_skew_r17f,ege_top,"make boundary-skew at 1e22b7c on top_r17f with slice_r5, flat design with the coupled extractions: BOUNDARY SKEW FAIL, 62.4 ps at SS and 51.2 ps at FF (u_slice_4/u_credit to u_slice_3/u_credit through channel 3|4) against 30 ps, every slice boundary over; slices' clk pins 449.9 to 522.1 ps at SS",,,,,,,,release_1_1.rst
+top_r18,ege_top,"top_r17f's placement with the slice pins levelled (SLICE_HOP_TRIMS, SLICE_PIN_DELAYS), tap delays 0 2 1 2, leaves resized on the global routes and six clock trims on the routed top, by hand at b1cea2e; boundary skew 27.0 ps SS and 28.1 ps FF on its ECO database; its sign-off did not end and its databases were not kept",9.0,0.0,6.9,11719,0,,,top_r18.rst
+top_r19,ege_top,"make signoff from a clean checkout of 2241031 (5 h 25 min, 15 steps passed): the flow of top_r18 by make, same logs where compared; SIGNOFF PASS ege_top with 29 groups and ege_slice with 28; boundary skew PASS 27.0/28.1 ps, scan_en timing and both floorplan checks pass; flat timing FAIL -8.1 ps setup SS, -3.7 ps hold FF (slow corner figures)",9.0,0.0,6.9,11719,0,8935.34,61957,top_r19.rst
+boundary_skew_r19,ege_top,"make boundary-skew in make signoff at 2241031 on top_r19 with slice_r5: BOUNDARY SKEW PASS, 27.0 ps at SS and 28.1 ps at FF against 30 ps; slices' clk pins 437.1 to 471.8 ps at SS",,,,,,,,top_r19.rst

@@ -11,59 +11,38 @@ with shared logic at the west end (`ege_top`), built in ASAP7 at 1.125 GHz
 
 <img src="runs/img/slice_route5.png" width="240" alt="routed ege_slice, run slice_r5">
 
-<img src="runs/img/top_route17f.png" width="720" alt="routed ege_top, run top_r17f">
+<img src="runs/img/top_route19.png" width="720" alt="routed ege_top, run top_r19">
 
 The pictures are the routed slice of run `slice_r5` (90.72 x 181.44 um): the
 directory banks in the north corners, the staging halves in the south corners,
 and the lanes across the middle on M6; and the routed top of record,
-`top_r17f` (881.712 x 182.25 um), whose crossings run over the slices on M6
+`top_r19` (881.712 x 182.25 um), whose crossings run over the slices on M6
 between the repeaters in the channels.
 
-**Status: release 1.1, SIGNOFF PASS at both levels from a clean checkout;
-not signed off, because the clock skew across the slice boundaries misses
-the specification's 30 ps.** Release 1.1 is commit `5ff4084`. `make
-signoff` ran whole from a clean checkout of it, its steps side by side (4 h
-28 min), and `signoff run --release` ran at both levels on that build
-(`runs/release_1_1.rst`). Both levels rebuilt bit for bit as `slice_r5` and
-`top_r17f` (`runs/top_r17.rst`), and both sign off: SIGNOFF PASS ege_slice
-with 28 groups passed and SIGNOFF PASS ege_top with 29, in the run and in
-the release runs, with the pending list then empty. The top meets setup by
-+14.2 ps at SS and hold by +6.1 ps at FF, with no router marker, no LVS
-short, no drc violation on the 339 of 1,691 windows that the deck ran on,
-no slew pin, 1.70% and 1.99% of drop and 29 of 30 and 20 of 20 mutants
-caught. Every project check of that run passes: flat timing with the
-coupling between the levels (+7.2 ps setup, +3.7 ps hold), scan flush,
-physical checks, views and their read-back, four-state, latency and the
-proofs. Two things that sign-off says of its own checks stand with that
-pass: its drc group ran the deck on 339 of the die's 1,691 windows (a
-second draw, `--only drc --seed 2`, passes too on `top_r17f`), and it
-leaves 570,241 markers of 19 rules that stock blocks break too unjudged;
-asap7 has no LVS deck, so lvs traced the GDS's metal to the cells' pins.
+**Status: SIGNOFF PASS at both levels from a clean checkout; not signed
+off, because flat timing with the coupling between the levels misses by
+8.1 ps of setup and 3.7 ps of hold.** `make signoff` ran whole from a clean
+checkout of commit `2241031` in 5 h 25 min (`runs/top_r19.rst`), and 15 of
+its 16 steps pass. The slice rebuilt as `slice_r5` (SIGNOFF PASS ege_slice,
+28 groups). The top, `top_r19`, is the flow of `top_r18` built by `make`:
+its clock tree brings the slices' `clk` pins within 437.1 to 471.8 ps at SS
+(`top_r17f`: 449.9 to 522.1 ps). SIGNOFF PASS ege_top with 29 groups:
+setup +9.0 ps at SS, hold +6.9 ps at FF, no router marker, no LVS short, no
+drc violation on the windows the deck ran on, no slew pin, 1.66% and 1.95%
+of drop. The clock skew across the slice boundaries is now 27.0 ps at SS
+and 28.1 ps at FF (`make boundary-skew`, 30 ps allowed), and `scan_en`,
+the floorplan of both placed levels, scan flush, the views, the physical
+checks, four-state, latency and the proofs pass. Flat timing fails: setup
+-8.1 ps at SS on slice 7's AR lane from the west block into channel 3|4,
+and hold -3.7 ps at FF from `idx_data` into the index port's entry
+register. The miss stands in `signoff/pending`. `signoff run --release` was
+not run on this build. The drc group ran the deck on 339 of the die's 1,691
+windows, and asap7 has no LVS deck, so lvs traced the GDS's metal to the
+cells' pins.
 
-A project check written after that run, `make boundary-skew` (commit
-`1e22b7c`), measures the clock skew between the registers that a path
-through a slice port joins on the flat design, and fails: 62.4 ps at SS and
-51.2 ps at FF, worst between slices 3 and 4 (`u_slice_4/u_credit` to
-`u_slice_3/u_credit`), and every slice boundary over 30 ps. The slices'
-`clk` pins arrive 449.9 to 522.1 ps at SS, because the top's tree was
-balanced for the port registers' 44.4 ps window and not for the slice pins
-against each other. Flat timing meets setup and hold on these paths, but
-the miss stands in `signoff/pending` and the check now runs in `make
-signoff`. Closing it needs the top's flow again from the clock tree.
-
-Release 1.0 (commit `f660062`, `runs/top_r12.rst`) had signed off the slice
-only; its top, `top_r12`, ended in SIGNOFF FAIL with 22 groups passed.
-`top_r17f` was first built by hand from global placement on `top_r14`'s
-synthesis and floorplan with the scripts of commits `c61a063` to `1e4a544`,
-which `make` runs. Against `top_r14l`, the top of record before it, three
-changes: the track assignment merges crossings only at a station register
-that passes one signal through, the gate between each west station
-register and its lane pin on slice 0 stands beside that pin, and the ECO's
-third round routes against the kept wires as ordinary routed nets, so that
-the router judges and repairs every rule between new and kept wires. A last
-step routes again, in one row, a clock spine net that changes tracks over a
-slice. The detailed route leaves 12 violations (`top_r14`: 316), the
-ECO's router ends at one and that step clears it.
+Release 1.1 (commit `5ff4084`, `runs/release_1_1.rst`) rebuilt `top_r17f`,
+which met flat timing but missed the boundary skew (62.4 ps at SS). Release
+1.0 (commit `f660062`) signed off the slice only.
 
 The RTL was frozen at commit `450c89d`. One change at the top level has been
 made since, in commit `1d1672e`. The top's stations and table registers load
@@ -71,24 +50,24 @@ through enables instead of clock gates, because the gated registers came up
 to 118 ps late in the clock tree and spread the top's port registers 79.0 ps
 (44.4 ps allowed). The head's table fields also got a register of their own,
 because the table read into the resolve stage missed setup by 24.8 ps at SS.
-No port's cycle timing changed, and the slice's RTL is as frozen. The commits
-after `f660062` add bench checks, proofs and documents, and the flow changes
-of `top_r13` to `top_r17f`; none changes the RTL.
+No port's cycle timing changed, and the slice's RTL is as frozen.
 
-Open and weak points on `top_r17f`:
+Open and weak points on `top_r19`:
 
-- Boundary skew: 62.4 ps at SS and 51.2 ps at FF across the slice
-  boundaries against the specification's 30 ps (`make boundary-skew`,
-  `signoff/pending`), from the spread of the slices' `clk` pins (449.9 to
-  522.1 ps at SS). The check leaves out clock gates, `ring_clk` and scan,
-  and counts the latest arrival at both ends.
-- Global routing still starts with 11,851 overflow (M6 7,731, M5 2,609),
+- Flat timing: -8.1 ps of setup at SS and -3.7 ps of hold at FF
+  (`signoff/pending`), paths named above. No ECO has been tried on them.
+  The clock trim takes buffers of any threshold voltage, and two of its six
+  cells on `top_r19` are SLVT.
+- Global routing still starts with 11,719 overflow (M6 7,734, M5 2,434; `top_r17f`: 11,851),
   not zero; the detailed router clears it in its own passes. Probes of
   the global route alone (`make top-grt-probe`, `runs/top_grt_probe.rst`)
   put the M6 overflow inside the channels, where the channels' own M6
   adjustment of 0.60 causes most of it (total 8,401 with none), and in the
   gcell column astride each slice's west edge, whose cause is not proved.
   No detailed route has been run on a lower adjustment.
+- The spine fix (`top_spine_fix.tcl`, last needed on `top_r17f` at
+  `1e4a544`) still runs in `make top-eco`; on `top_r19` it found no clock
+  spine net to route again and changed nothing.
 - Memory: the ECO's third round, routed against the kept wires as ordinary
   nets, peaked at 40.3 GB at 12 threads in its guides-tiles passes (the
   top's own detailed route: 26.9 GB), so nothing large may run beside it on
@@ -118,33 +97,34 @@ Open and weak points on `top_r17f`:
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at. The runs are
-recorded in `runs/`. The figures of `top_r17f` are those of its whole
-sign-off and of the project checks run on it in the working tree at commit
-`1e4a544` (`runs/top_r17.rst`), which release 1.1's `make signoff` at
-`5ff4084` gave again on the same databases (`runs/release_1_1.rst`); those
+recorded in `runs/`. The figures of `top_r19` are those of `make signoff`
+from a clean checkout of `2241031` (`runs/top_r19.rst`); those of
+`top_r17f`, release 1.1's `make signoff` at `5ff4084`
+(`runs/release_1_1.rst`); those
 of `top_r12`, release 1.0's `make signoff` at `f660062`; the bench,
 coverage and mutant figures those of CI and of the whole sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +4.6 ps setup at SS (output path; +33.3 ps inside), +3.7 ps hold at FF, both modes met | `slice_r5`, sign-off at `bda52c6` |
-| Core clock, top | 888 ps | +14.2 ps setup at SS, +6.1 ps hold at FF, both modes (`top_r14l`: +10.1 and +9.3 ps; `top_r14` before the ECO and the flavor swaps: -67.7 and -0.8 ps; `top_r12`, release 1.0: -115.4 and +5.3 ps) | `top_r17f` sign-off at `1e4a544` |
-| Registers across a slice boundary | within 30 ps | **missed**: 62.4 ps at SS and 51.2 ps at FF between registers that a path through a slice port joins (slices 3 and 4, `u_slice_4/u_credit` to `u_slice_3/u_credit`), every boundary over 30 ps, from the slices' `clk` pins at 449.9 to 522.1 ps (SS); port registers stay within the 44.4 ps window at every corner (clocks group passes); the route report's coarser reading was 39.8 ps beside slice 3 | `make boundary-skew` on `top_r17f` at `1e22b7c`, `signoff/pending` |
+| Core clock, top | 888 ps | +9.0 ps setup at SS, +6.9 ps hold at FF, both modes (`top_r17f`: +14.2 and +6.1 ps; `top_r14l`: +10.1 and +9.3 ps; `top_r14` before the ECO and the flavor swaps: -67.7 and -0.8 ps; `top_r12`, release 1.0: -115.4 and +5.3 ps) | `top_r19` sign-off in `make signoff` at `2241031` |
+| Registers across a slice boundary | within 30 ps | 27.0 ps at SS and 28.1 ps at FF between registers that a path through a slice port joins, from the slices' `clk` pins at 437.1 to 471.8 ps (SS) (`top_r17f`: 62.4 and 51.2 ps, missed) | `make boundary-skew` on `top_r19` in `make signoff` at `2241031` |
 | Ring clock | 5 ns, asynchronous | met in the slice | `slice_r5` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
 | Read latency at full rate, 16 outstanding fetches | requirement: under about 64 cycles (estimate); specification: 56 cycles at the slice pins, which is 54 at AXI ports 0 to 3 and 52 at ports 4 to 7, from the AR handshake to the first R beat (section Outstanding fetches and staging cover) | 52 cycles, the largest fixed latency on all eight ports that keeps full rate; the 54 of ports 0 to 3 is derived, not measured apart | bench `+test=latency` |
 | Slice cells | about 24,000 (estimate) | 42,143 placed after routing (36,801 at synthesis) | `slice_r5` |
-| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 61,542 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r17f`, `make check-slvt` |
+| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 62,069 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r19`, `make check-slvt` |
 | Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.3% | `make check-util` (`slice_r5`) |
-| SLVT share | at most 35% of cells | 17.4% (slice), 24.9% (top, 15,336 of 61,542), 18.6% overall | `make check-slvt` (`slice_r5`, `top_r17f`) |
-| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r17f`) |
+| SLVT share | at most 35% of cells | 17.4% (slice), 24.7% (top, 15,343 of 62,069), 18.5% overall | `make check-slvt` (`slice_r5`, `top_r19`) |
+| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r19`) |
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
 | Reserved M6 tracks | empty in the routed slice, supplies included | 0 of 8,890 M6 shapes too close | `make check-reserved` (`slice_r5`) |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.70% VDD and 1.99% VSS; sums 2.52% and 2.79% | `slice_r5` sign-off, `top_r17f` sign-off, `make check-ir-sum` |
-| Flat timing, both modes | met with extracted parasitics | +7.2 ps setup at SS in func, +3.7 ps hold, shift met, with the coupling between the levels on the reserved M6 tracks (`top_r14l`: +5.1 and +5.3 ps; `top_r12`: -133.6 ps setup, hold met) | `make flat-timing` on `top_r17f` with `slice_r5` |
-| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r17f`) |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.66% VDD and 1.95% VSS; sums 2.47% and 2.76% | `slice_r5` sign-off, `top_r19` sign-off, `make check-ir-sum` |
+| Flat timing, both modes | met with extracted parasitics | **missed**: -8.1 ps setup at SS in func (slice 7's AR lane, west block to channel 3\|4), -3.7 ps hold at FF in func and -1.8 ps in shift (`idx_data` into the index port), with the coupling between the levels (`top_r17f`: +7.2 and +3.7 ps, met) | `make flat-timing` on `top_r19` in `make signoff` at `2241031`, `signoff/pending` |
+| `scan_en` at the shift period | half the period, both levels | met: slice +2,765.8 ps setup and +26.7 ps hold, top +295.9 and +43.6 ps, flat +120.8 and +32.6 ps (worst of SS and FF) | `make scan-en-timing` on `top_r19` |
+| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r19`) |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r17f` sign-off; the slice's `signoff --only mutants` at `add8766` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r19` sign-off; the slice's `signoff --only mutants` at `add8766` |
 
 ## Using it
 
@@ -163,7 +143,10 @@ protocol models.
 | `make top-eco` | the slew ECO on the routed top in three rounds (each chosen on an extracted copy and replayed on the routed database; the first two route only the touched nets with every other wire held, the third routes them against the kept wires as ordinary nets and repairs every marker), a clock spine net that changes tracks over a slice routed again in one row, then the flavor swaps, in `build/flow/ege_top_eco/`, whose final views then replace the top's; part of `make signoff` |
 | `make physical-checks` | starting utilization, SLVT share, channel widths, reserved M6 tracks and the summed IR drop |
 | `make scan-flush`, `make flat-timing` | a shift through every chain of the final netlists, and flat timing of the top with every slice |
-| `make boundary-skew` | the `clk` skew between the registers that a path through each slice port joins, on the flat design at SS and FF (at most 30 ps) |
+| `make boundary-skew` | the `clk` skew between the registers that a path through each slice port joins, on the flat design at SS and FF (at most 30 ps); `BOUNDARY_SKEW_DUMP=1` also writes the register pairs, which `scripts/flat_timing/skew_plan.py` turns into the skew range of each pair of clock domains and the trims that `CLOCK_TRIM` takes |
+| `make scan-en-timing` | `scan_en` from its port into every SE pin at the 10 ns shift period with the port free, slice, top and flat, at SS and FF |
+| `make check-floorplan` | the floorplan items of both placed levels (CI runs it on the slice at global placement); a level without its database fails |
+| `make ring-clk-arrival` | `ring_clk` arrivals at the slices' pins and the top's ring registers on the routed top, at SS, TT and FF |
 | `make top-grt-probe` | the top's global route alone, with each layer's overflowing gcells counted by place across the strip |
 | `make fourstate`, `make latency` | the four-state reset simulation and the per-slice latency measurement |
 | `make model` | the Murphi models of the directory cache (about 7 minutes) |
