@@ -94,20 +94,22 @@ TOP_ECO := $(call stamp,ege_top,eco,flow/ege_top/config.mk constraints/ege_top.s
   $(addprefix flow/scripts/,top_eco.tcl top_clock_trim.tcl top_spine_fix.tcl top_vt_eco.tcl top_vt_swap.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl) \
   flow/scripts/top_final_report_pre.tcl $(FLOW_BUILD)/ege_slice/results/6_final.gds,$(TOP_ROUTE))
 
-define orfs_eco
-mkdir -p $(TOP_ECO_DIR) && cd $(TOP_ECO_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
+# ORFS in an ECO folder of the top's own
+define orfs_at
+mkdir -p $(1) && cd $(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/ege_top/config.mk \
-  WORK_HOME=$(TOP_ECO_DIR) \
-  RESULTS_DIR=$(TOP_ECO_DIR)/results \
-  LOG_DIR=$(TOP_ECO_DIR)/logs \
-  REPORTS_DIR=$(TOP_ECO_DIR)/reports \
-  OBJECTS_DIR=$(TOP_ECO_DIR)/objects \
+  WORK_HOME=$(1) \
+  RESULTS_DIR=$(1)/results \
+  LOG_DIR=$(1)/logs \
+  REPORTS_DIR=$(1)/reports \
+  OBJECTS_DIR=$(1)/objects \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 endef
+orfs_eco = $(call orfs_at,$(TOP_ECO_DIR))
 
 .PHONY: top-eco
-top-eco: $(TOP_ECO)
+top-eco: $(TOP_ECO) $(TOP_FLAT_ECO)
 
 $(TOP_ECO): $(TOP_ROUTE)
 	rm -f $(FLOW_BUILD)/ege_top/stamps/eco.*
@@ -155,6 +157,47 @@ $(TOP_ECO): $(TOP_ROUTE)
 	$(orfs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=fast CORNER=BC RUN_LOG_NAME_STEM=route_report_fast run
 	cat $(TOP_ECO_DIR)/reports/route_{slow,typical,fast}.rpt
 	for view in odb gds v spef def sdc; do cp $(TOP_ECO_DIR)/results/6_final.$$view $(TOP_RESULTS)/6_final.$$view; done
+	mkdir -p $(@D) && touch $@
+
+# Flat-timing ECO on the routed top
+# The edits of flow/ege_top/flat_eco.txt (top_flat_eco.tcl), chosen from
+# flat timing with the coupling between the levels, which the top's own
+# extraction does not show: a stronger gate on slice 7's AR hop from the west
+# block into channel 3|4, and a delay cell on the idx_data bits whose hold
+# into the index port is short. They are replayed on the slew ECO's routed
+# and swapped database (6_1_fill.odb) and routed against the kept wires as
+# ordinary nets (ECO_KEPT_WIRES=routed), so that the router judges the new
+# wires against the old. The final report and the GDS follow, and the final
+# views take the place of the top's.
+TOP_FLAT_ECO_DIR := $(FLOW_BUILD)/ege_top_flat_eco
+TOP_FLAT_ECO := $(call stamp,ege_top,flat_eco,flow/ege_top/config.mk constraints/ege_top.sdc flow/ege_top/flat_eco.txt \
+  $(addprefix flow/scripts/,top_flat_eco.tcl top_eco.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl) \
+  flow/scripts/top_final_report_pre.tcl $(FLOW_BUILD)/ege_slice/results/6_final.gds,$(TOP_ECO))
+orfs_flat_eco = $(call orfs_at,$(TOP_FLAT_ECO_DIR))
+
+$(TOP_FLAT_ECO): $(TOP_ECO)
+	rm -f $(FLOW_BUILD)/ege_top/stamps/flat_eco.*
+	rm -rf $(TOP_FLAT_ECO_DIR)
+	mkdir -p $(TOP_FLAT_ECO_DIR)/results
+	cp $(TOP_ECO_DIR)/results/6_1_fill.odb $(TOP_FLAT_ECO_DIR)/results/6_vt.odb
+	cp $(TOP_ECO_DIR)/results/6_1_fill.sdc $(TOP_FLAT_ECO_DIR)/results/6_vt.sdc
+	cp $(TOP_ECO_DIR)/results/5_route.sdc $(TOP_ECO_DIR)/results/4_cts.sdc $(TOP_FLAT_ECO_DIR)/results/
+	$(orfs_flat_eco) ECO_INPUT=6_vt ECO_OUTPUT=6_flat FLAT_ECO_EDITS=$(CURDIR)/flow/ege_top/flat_eco.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_flat_eco.tcl RUN_LOG_NAME_STEM=flat_eco_choose run
+	$(orfs_flat_eco) ECO_STEP=apply ECO_INPUT=6_vt ECO_OUTPUT=6_flat \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=flat_eco_apply run
+	$(orfs_flat_eco) ECO_STEP=route ECO_INPUT=6_vt ECO_OUTPUT=6_flat NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
+	  ECO_KEPT_WIRES=routed ECO_ROUTE_ATTEMPTS=6 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=flat_eco_route run
+	cp $(TOP_FLAT_ECO_DIR)/results/6_flat.odb $(TOP_FLAT_ECO_DIR)/results/6_1_fill.odb
+	cp $(TOP_FLAT_ECO_DIR)/results/6_flat.sdc $(TOP_FLAT_ECO_DIR)/results/6_1_fill.sdc
+	$(orfs_flat_eco) do-6_final.sdc do-6_report
+	$(orfs_flat_eco) do-gds
+	$(orfs_flat_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=slow RUN_LOG_NAME_STEM=route_report_slow run
+	$(orfs_flat_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=typical CORNER=TC RUN_LOG_NAME_STEM=route_report_typical run
+	$(orfs_flat_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=fast CORNER=BC RUN_LOG_NAME_STEM=route_report_fast run
+	cat $(TOP_FLAT_ECO_DIR)/reports/route_{slow,typical,fast}.rpt
+	for view in odb gds v spef def sdc; do cp $(TOP_FLAT_ECO_DIR)/results/6_final.$$view $(TOP_RESULTS)/6_final.$$view; done
 	mkdir -p $(@D) && touch $@
 
 # Global route of the top's tree alone in build/grt_probe/NAME, with each
