@@ -109,7 +109,7 @@ endef
 orfs_eco = $(call orfs_at,$(TOP_ECO_DIR))
 
 .PHONY: top-eco
-top-eco: $(TOP_ECO) $(TOP_FLAT_ECO)
+top-eco: $(TOP_ECO)
 
 $(TOP_ECO): $(TOP_ROUTE)
 	rm -f $(FLOW_BUILD)/ege_top/stamps/eco.*
@@ -174,6 +174,8 @@ TOP_FLAT_ECO := $(call stamp,ege_top,flat_eco,flow/ege_top/config.mk constraints
   $(addprefix flow/scripts/,top_flat_eco.tcl top_eco.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl) \
   flow/scripts/top_final_report_pre.tcl $(FLOW_BUILD)/ege_slice/results/6_final.gds,$(TOP_ECO))
 orfs_flat_eco = $(call orfs_at,$(TOP_FLAT_ECO_DIR))
+
+top-eco: $(TOP_FLAT_ECO)
 
 $(TOP_FLAT_ECO): $(TOP_ECO)
 	rm -f $(FLOW_BUILD)/ege_top/stamps/flat_eco.*
