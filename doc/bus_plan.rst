@@ -148,7 +148,7 @@ channel it crosses and in the area at each end of each crossing, so every top
 wire over a slice runs between two repeaters and no unbuffered top segment is
 longer than one slice pitch (102.384 um). A signal that moves between a lane
 and a reserved track does so in a channel, through that channel's repeater.
-The routed top has 7,216 repeaters (runs ``top_r12`` and ``top_r17f``). As
+The routed top has 7,216 repeaters (runs ``top_r12``, ``top_r17f`` and ``top_r20``). As
 BUFx4, up to run ``top_r13``, a repeater took 123 to 129 ps for a slice hop
 at SS on the global routes; as BUFx8, 48 to 65 ps routed (run ``top_r14``,
 commit ``0d2f705``). Each wire between two repeaters keeps to its track's
@@ -198,19 +198,19 @@ Slice  Planned   Bus nets   Scan   Clock and   Tracks  of 945  Overlaps  Leaving
 7      523       517        8      3           528     55.9%   0         0        6          14           4
 =====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ===========  =========
 
-On ``top_r17f`` (``runs/top_r17.rst``, commit ``1e4a544``), the top of
-record since, ``make reserved-use`` gives the same bus nets and tracks used
+On ``top_r20`` (``runs/top_r20.rst``, commit ``ab9277a``), the top of
+record, ``make reserved-use`` gives the same bus nets and tracks used
 812, 765, 718, 671, 623, 575, 528 and 528 over slices 0 to 7 (slice 0
-85.9% full, the four AR bits of AR mid station 4 on tracks of their own),
+85.9% full), with 798 bus, 7 scan and 7 clock and reset nets over slice 0,
 with no overlap and no net leaving the tracks at any slice.
 
 The bus nets stay within the plan's 85% at every position (798 of 803 over
 slice 0, 84.4% of the tracks). With the top's own scan returns and clock and
-reset nets, slice 0's tracks are 85.4% full, 4 tracks over the 85%. The bus
+reset nets, slice 0's tracks are 85.9% full, 9 tracks over the 85%. The bus
 nets on the tracks fall 5 or 6 short of the plan at each position because
 the router took that many crossings through the top's own 0.384 um strip
 between the die's south edge and the slices, on M2 (for example
-``channel_5_6_wire_4466`` under slice 6). The strip belongs to the top, so
+``channel_5_6_wire_4446`` under slice 6). The strip belongs to the top, so
 the wires are legal, but a slice-long M2 run is slow and was not planned.
 
 The top's eight scan chains also cross every slice on their way back west,
@@ -375,9 +375,10 @@ On ``top_r10`` two of these ready paths had missed setup, by 18.7 and
 7.2 ps. The hops between two stations of the top that cross slices do not
 all close on ``top_r12``. The worst is -108.9 ps at SS, from slice 6's AR
 stage in channel 3|4 to its stage at the west port (``u_ar_mid_6`` to
-``u_ar_west_6``). On ``top_r17f`` every one of these paths closes at
-sign-off, since the whole top meets setup by 14.2 ps at SS and hold by
-6.1 ps at FF (working tree at ``1e4a544``).
+``u_ar_west_6``). On ``top_r20`` every one of these paths closes at
+sign-off, since the whole top meets setup by 9.0 ps at SS and hold by
+6.9 ps at FF (commit ``ab9277a``), and in flat timing with the coupling
+between the levels (+5.2 ps setup at SS, +3.8 ps hold at FF).
 
 A lane has no register. Its input and output budgets of 380 ps leave
 888 - 27 - 380 - 380 = 101 ps from pin to pin for the two lane buffers and

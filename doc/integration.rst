@@ -137,8 +137,8 @@ typical, 112.2 to 154.3 fast).
 In the top, from the ``clk`` port to each slice's ``clk`` pin, the figures
 are the latest arrivals under the 5% derate, as the flow's route report of
 each corner gives them (``route_slow.rpt``, ``route_typical.rpt`` and
-``route_fast.rpt``) for run ``top_r19``, ``make signoff`` at commit
-``2241031``:
+``route_fast.rpt``) for run ``top_r20``, ``make signoff`` at commit
+``ab9277a``:
 
 =====  =====  =====  =====
 Slice  SS     TT     FF
@@ -178,25 +178,25 @@ allowed). The chip's tree should deliver ``clk`` to the slice pins of the
 block with the skew it has at the block's ``clk`` port, since these
 arrivals already hold the balance across the boundaries.
 
-The route reports give ``clk`` only. ``ring_clk`` on ``top_r17f`` was read
-with ``scripts/ring_clk_arrival.tcl`` at commit ``c73fcb8`` in the same way
-(latest arrival under the derate, ``func`` mode, the flow's SPEF and the
-slice's Liberty of the corner). The top's 84 ring registers all sit in the
-west block.
+The route reports give ``clk`` only. ``ring_clk`` on ``top_r20`` was read
+with ``make ring-clk-arrival`` (``scripts/ring_clk_arrival.tcl``) in the
+same way (latest arrival under the derate, ``func`` mode, the flow's SPEF
+and the slice's Liberty of the corner). The top's 84 ring registers all sit
+in the west block.
 
 ==========================  =====  =====  =====
 Pin or register             SS     TT     FF
 ==========================  =====  =====  =====
-slice 0 ``ring_clk``        466.5  379.6  333.8
-slice 1 ``ring_clk``        455.8  369.0  323.3
-slice 2 ``ring_clk``        405.9  325.4  283.0
-slice 3 ``ring_clk``        371.2  296.1  256.3
-slice 4 ``ring_clk``        404.1  321.0  277.1
-slice 5 ``ring_clk``        379.2  302.3  261.6
-slice 6 ``ring_clk``        418.3  334.6  290.5
-slice 7 ``ring_clk``        427.4  343.7  299.6
-top's ring registers, min   548.9  401.8  320.2
-top's ring registers, max   559.3  410.5  328.0
+slice 0 ``ring_clk``        442.2  356.8  311.8
+slice 1 ``ring_clk``        432.5  347.2  302.2
+slice 2 ``ring_clk``        383.2  304.2  262.6
+slice 3 ``ring_clk``        348.7  275.2  236.1
+slice 4 ``ring_clk``        384.2  302.4  259.0
+slice 5 ``ring_clk``        358.8  283.2  243.0
+slice 6 ``ring_clk``        397.8  315.3  271.7
+slice 7 ``ring_clk``        406.9  324.5  280.9
+top's ring registers, min   549.3  402.1  320.5
+top's ring registers, max   559.0  410.2  327.5
 ==========================  =====  =====  =====
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted
@@ -285,18 +285,18 @@ Level  Measured from                VDD     VSS     Share  Run
 =====  ===========================  ======  ======  =====  ===============================
 slice  its M6 supply pins           0.82%   0.80%   1.0%   ``slice_r5``, sign-off of the
                                                            release run
-top    the bumps, to the slice      1.66%   1.95%   2.0%   ``top_r19``, sign-off in
-       pins and the top's cells                            ``make signoff`` at ``2241031``
+top    the bumps, to the slice      1.66%   1.95%   2.0%   ``top_r20``, sign-off in
+       pins and the top's cells                            ``make signoff`` at ``ab9277a``
 sum                                 2.47%   2.76%   3%     ``make check-ir-sum`` on
-                                                           ``top_r19`` at ``2241031``
+                                                           ``top_r20`` at ``ab9277a``
 =====  ===========================  ======  ======  =====  ===============================
 
 The slice's row comes from the release run, the whole ``make signoff`` at
-commit ``f660062``. The top's row and the sum come from ``top_r19``'s
-``make signoff`` at commit ``2241031``. On ``top_r17f`` the
+commit ``f660062``. The top's row and the sum come from ``top_r20``'s
+``make signoff`` at commit ``ab9277a``. On ``top_r17f`` the
 worst nodes of both rails are clock buffers of the east block within 9 um of
 the east edge (VDD 11.9 mV at x = 873.1 um, VSS 13.9 mV at x = 879.4 um). On
-the workload the strip draws 459.2 mW on ``top_r19`` (461.0 mW on ``top_r17f``), 412.2 mW of it in the eight slices
+the workload the strip draws 459.2 mW on ``top_r20`` (461.0 mW on ``top_r17f``), 412.2 mW of it in the eight slices
 (51.5 mW each, the slice's own sign-off figure). The solver feeds each site
 as a 1.6 um square of the M9 strap under its bump. In release 1.0 the top
 (``top_r12``) missed its 2.0% on VSS with 2.05%, at clock buffers within 6 um
@@ -321,8 +321,8 @@ reserved track empty, supplies included (``make check-reserved`` on
 
 The bus plan fills at most 85% of the reserved tracks (803) and leaves the
 rest for the clock trunks, the resets, ``scan_en`` and the router. On
-``top_r17f`` (``make reserved-use`` on its final database, working tree at
-commit ``1e4a544``) slice 0 is the fullest with 812 tracks (85.9%). Its 798
+``top_r20`` (``make reserved-use`` on its final database) slice 0 is the
+fullest with 812 tracks (85.9%). Its 798
 bus nets stay within the plan's 803, and its 7 scan and 7 clock and reset
 nets take it past 85%. The bus plan gives the count over every slice. No reserved track carries two nets
 and no net leaves the reserved tracks, so that top keeps to the rules above,
@@ -334,20 +334,15 @@ A top wire on a reserved track runs 0.064 um from the slice's lane and strap
 tracks on either side. The levels' own sign-off runs extract each level alone
 and leave that coupling out. Flat timing now includes it, because it
 extracts each level again with the other's shapes beside it
-(``runs/flat_coupling.rst``). ``make flat-timing`` on ``top_r19`` with
-``slice_r5`` (``make signoff`` at ``2241031``) ends in FLAT FAIL: setup
--8.1 ps at SS in ``func`` mode (``u_ar_west_7/in_ready`` into
-``u_ar_mid_7``'s data register, through the lanes of slices 0 to 3), and
-hold -3.7 ps at FF in ``func`` and -1.8 ps in ``shift`` (``idx_data`` into
-the index port's entry register). On ``top_r17f``, before the tree was
-levelled across the slice boundaries, the same step ended in FLAT PASS. Setup
-is met by +7.2 ps at SS in ``func`` mode (``axi_arready[5]`` into the AR west
-station of slice 5), and by +14.3 ps on the worst path through a slice pin
-(the ready of AR mid station 7 into slice 7's AR queue). Hold is met by
-+3.7 ps at FF (``tile_ready[0]`` into the east tile station of slice 0), and
-``shift`` mode is met too. In release 1.0 the same step ended in FLAT FAIL
-with -133.6 ps, where slice 6's R beat ran on the lanes through slices 0 to
-3 from ``u_r_west_6`` to ``u_r_mid_6``.
+(``runs/flat_coupling.rst``). ``make flat-timing`` on ``top_r20`` with
+``slice_r5`` (``make signoff`` at ``ab9277a``) ends in FLAT PASS. Setup is
+met by +5.2 ps at SS in ``func`` mode (``u_tile_mid_0/in_ready`` into slice
+0's tile scale register, through a slice pin), and hold by +3.8 ps at FF
+(``tile_ready[6]`` into the east tile station of slice 6) and +5.2 ps in
+``shift`` mode. The top's last stage edits the routed top for this check
+(``flow/ege_top/flat_eco.txt``), after which slice 7's AR hop from the
+west block into channel 3|4 meets setup by 36.4 ps at SS and the
+``idx_data`` bits into the index port meet hold by 5.8 ps or more at FF.
 
 
 Ties
@@ -382,10 +377,11 @@ netlists.
 Estimates and open checks
 -------------------------
 
-The top of record is ``top_r19`` (``runs/top_r19.rst``) with ``slice_r5``,
-built by ``make signoff`` from a clean checkout of commit ``2241031``. Both
-levels end in SIGNOFF PASS there (28 and 29 groups). On ``top_r19`` sign-off
-reports:
+The top of record is ``top_r20`` (``runs/top_r20.rst``) with ``slice_r5``,
+built by ``make signoff`` on a clean checkout of commit ``ab9277a``, whose
+stages that had not changed came from ``top_r19``'s ``make signoff`` with
+an empty build at commit ``2241031``. Both levels end in SIGNOFF PASS there
+(28 and 29 groups). On ``top_r20`` sign-off reports:
 
 * setup met by +9.0 ps at SS and hold by +6.9 ps at FF, in both modes,
 * no slew or capacitance pin over its limit at SS, TT or FF,
@@ -393,15 +389,14 @@ reports:
 * no drc violation on the 339 of 1,691 windows that the deck ran on,
 * 1.66% of static drop on VDD and 1.95% on VSS against the top's 2.0%.
 
-The block is not signed off, because flat timing with the coupling between
-the levels misses by 8.1 ps of setup at SS (slice 7's AR lane from the west
-block into channel 3|4) and 3.7 ps of hold at FF (``idx_data`` into the
-index port's entry register). The boundary skew, ``scan_en`` at the shift
-period, the floorplan of both levels, scan flush, the views and their
-read-back, and the physical checks pass in the same run. Release 1.1
-(commit ``5ff4084``) rebuilt ``top_r17f``, which met flat timing but missed
-the boundary skew with 62.4 ps at SS. Figures in these notes come from
-``top_r19`` and ``slice_r5`` unless they name another run.
+Flat timing with the coupling between the levels meets setup by +5.2 ps at
+SS and hold by +3.8 ps at FF in both modes. The boundary skew (27.0 ps at
+SS, 28.1 ps at FF), ``scan_en`` at the shift period, the floorplan of both
+levels, scan flush, the views and their read-back, and the physical checks
+pass in the same run. Release 1.1 (commit ``5ff4084``) rebuilt
+``top_r17f``, which met flat timing but missed the boundary skew with
+62.4 ps at SS. Figures in these notes come from ``top_r20`` and
+``slice_r5`` unless they name another run.
 
 The following rest on estimates or were not checked:
 
@@ -419,9 +414,6 @@ The following rest on estimates or were not checked:
   from one extraction of the merged layout. The slice's is pessimistic where
   a reserved track stays empty, and OpenSTA grounds every coupling
   capacitor, so no crosstalk was analysed.
-* The ``ring_clk`` arrivals and the reserved-track use are ``top_r17f``'s.
-  ``make ring-clk-arrival`` and ``make reserved-use`` were not run on
-  ``top_r19``.
 * ASAP7 has no LVS deck. Sign-off's lvs group traces the GDS's metal and vias
   to the cells' pins and does not look inside ``ege_slice``.
 * The drc group ran the deck on two draws of 339 windows each, which together
@@ -434,6 +426,6 @@ The following rest on estimates or were not checked:
   0, 537 against 534 over slice 7), and the difference has not been traced.
 * Five or six bus crossings per slice, and one of the top's scan returns
   under slice 0, run under the slices in the top's 0.384 um strip along the
-  south edge, all on M2 (``top_r17f``). They were not planned, and ``make
+  south edge, all on M2 (``top_r20``, as on ``top_r17f``). They were not planned, and ``make
   reserved-use`` counts them but no check fails on them.
 * Cell counts are estimates.

@@ -537,8 +537,8 @@ flop. One repeater per top M6 wire in every channel that it crosses,
 outside its own station channel, adds about 4,400 cells with the lane
 assignment of the bus plan. That makes about 30,200 against the ceiling of
 32,000 and leaves about 1,800 for the clock tree, hold buffers, port buffers
-and repair. The routed top of record, run ``top_r17f`` (commit
-``1e4a544``), has 7,216 repeaters, as release 1.0's ``top_r12`` had. That is
+and repair. The routed top of record, run ``top_r20`` (commit
+``ab9277a``), has 7,216 repeaters, as release 1.0's ``top_r12`` had. That is
 more than estimated, because every crossing now also has a repeater in the
 area at each of its ends, so that its wire over the slice runs between two
 fixed repeaters on its track.
@@ -912,9 +912,9 @@ The SRAM power is estimated at 4 mW per 256x64 and 3 mW per 128x64, which is
 14 mW per slice and 112 mW over the eight slices. In the top's IR run each
 slice instance draws the power of the slice's own sign-off run, SRAMs
 included, which the ``signoff`` command takes by default for a hardened block.
-In the sign-off of ``top_r17f``, the top of record (working tree at commit
-``1e4a544``), that was 51.5 mW a slice, 412.2 mW of the 461.0 mW that the
-top's grid carries (459.7 mW on release 1.0's ``top_r12``).
+In the sign-off of ``top_r20``, the top of record (commit ``ab9277a``),
+that was 51.5 mW a slice, 412.2 mW of the 459.2 mW that the top's grid
+carries.
 
 
 Sign-off plan
@@ -932,6 +932,17 @@ both levels that way, with the slice's M5 shapes in the top as well, and
 reads both netlists with those SPEFs, the slice's under every instance, at
 the slow and fast corners in both modes (``runs/flat_coupling.rst``). The
 merged extraction is not built.
+
+Flat timing holds an input's budget to the mean clock arrival of every
+register, the slices' own included, and times the paths through the slices'
+lanes on the coupled extractions, so it reads some of the top's paths worse
+than the top's own sign-off does. The top's last stage therefore applies the
+edits of ``flow/ege_top/flat_eco.txt`` to the routed top after the slew ECO
+and the flavor swaps (``make top-eco``): a stronger gate where a station's
+ready selects its output register after a hop through the lanes, and a delay
+cell after the hold cell of each ``idx_data`` bit whose flat hold at FF is
+short. Each edit names its cell and the master it expects, so that on
+another layout the stage stops instead of editing the wrong cell.
 
 Because the SRAM Liberty views are typical only, every timing figure through an
 SRAM is an estimate and carries a 10% derate. The project's own checks cover

@@ -52,3 +52,5 @@ boundary_skew_r17f,ege_top,"make boundary-skew at 1e22b7c on top_r17f with slice
 top_r18,ege_top,"top_r17f's placement with the slice pins levelled (SLICE_HOP_TRIMS, SLICE_PIN_DELAYS), tap delays 0 2 1 2, leaves resized on the global routes and six clock trims on the routed top, by hand at b1cea2e; boundary skew 27.0 ps SS and 28.1 ps FF on its ECO database; its sign-off did not end and its databases were not kept",9.0,0.0,6.9,11719,0,,,top_r18.rst
 top_r19,ege_top,"make signoff from a clean checkout of 2241031 (5 h 25 min, 15 steps passed): the flow of top_r18 by make, same logs where compared; SIGNOFF PASS ege_top with 29 groups and ege_slice with 28; boundary skew PASS 27.0/28.1 ps, scan_en timing and both floorplan checks pass; flat timing FAIL -8.1 ps setup SS, -3.7 ps hold FF (slow corner figures)",9.0,0.0,6.9,11719,0,8935.34,61957,top_r19.rst
 boundary_skew_r19,ege_top,"make boundary-skew in make signoff at 2241031 on top_r19 with slice_r5: BOUNDARY SKEW PASS, 27.0 ps at SS and 28.1 ps at FF against 30 ps; slices' clk pins 437.1 to 471.8 ps at SS",,,,,,,,top_r19.rst
+top_r20,ege_top,"make signoff on a clean clone of ab9277a (2 h 0 min, 16 steps passed) with top_r19's build at the same path, stages with unchanged stamps reused: top_r19 plus the flat-timing ECO (u_ar_mid_7/_372_ AND3x1 to AND3x4, HB1xp67 after 14 idx_data hold cells, 32 nets routed against the kept wires); SIGNOFF PASS ege_top with 29 groups and ege_slice with 28; FLAT PASS +5.2 ps setup SS, +3.8 ps hold FF; boundary skew PASS 27.0/28.1 ps",9.0,0.0,6.9,11719,0,8936.27,62083,top_r20.rst
+flat_timing_r20,ege_top,"make flat-timing in make signoff at ab9277a on top_r20 with slice_r5 (coupled extractions): FLAT PASS, setup +5.2 ps SS func (u_tile_mid_0 into slice 0), hold +3.8 ps FF func (tile_ready[6] into u_tile_east_6), +5.2 ps FF shift; top_r19: -8.1 and -3.7 ps",5.2,0.0,3.8,,,,,top_r20.rst

@@ -28,7 +28,7 @@ ege_top,bench_rows_per_kcycle,2000
 ege_top,bench_staging_cover_cycles,52
 ege_top,bench_workload_end_ns,2910
 ege_top,bench_workload_start_ns,1091
-ege_top,cell_area_um2,8935.34
+ege_top,cell_area_um2,8936.27
 ege_top,core_area_um2,160216
 ege_top,die_area_um2,160692
 ege_top,excepted_endpoints,272
@@ -37,7 +37,7 @@ ege_top,hold_slack_ns,0.006899
 ege_top,max_delays_ns,5.888
 ege_top,period_ns,0.888
 ege_top,power_mw,459.175
-ege_top,setup_slack_ns,0.009036
+ege_top,setup_slack_ns,0.009039
 ege_top,synth_cells,42965
 ege_top,timed_endpoints,46842
-ege_top,wire_length_um,1.21857e+06
+ege_top,wire_length_um,1.21859e+06

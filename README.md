@@ -11,34 +11,37 @@ with shared logic at the west end (`ege_top`), built in ASAP7 at 1.125 GHz
 
 <img src="runs/img/slice_route5.png" width="240" alt="routed ege_slice, run slice_r5">
 
-<img src="runs/img/top_route19.png" width="720" alt="routed ege_top, run top_r19">
+<img src="runs/img/top_route20.png" width="720" alt="routed ege_top, run top_r20">
 
 The pictures are the routed slice of run `slice_r5` (90.72 x 181.44 um): the
 directory banks in the north corners, the staging halves in the south corners,
 and the lanes across the middle on M6; and the routed top of record,
-`top_r19` (881.712 x 182.25 um), whose crossings run over the slices on M6
+`top_r20` (881.712 x 182.25 um), whose crossings run over the slices on M6
 between the repeaters in the channels.
 
-**Status: SIGNOFF PASS at both levels from a clean checkout; not signed
-off, because flat timing with the coupling between the levels misses by
-8.1 ps of setup and 3.7 ps of hold.** `make signoff` ran whole from a clean
-checkout of commit `2241031` in 5 h 25 min (`runs/top_r19.rst`), and 15 of
-its 16 steps pass. The slice rebuilt as `slice_r5` (SIGNOFF PASS ege_slice,
-28 groups). The top, `top_r19`, is the flow of `top_r18` built by `make`:
-its clock tree brings the slices' `clk` pins within 437.1 to 471.8 ps at SS
-(`top_r17f`: 449.9 to 522.1 ps). SIGNOFF PASS ege_top with 29 groups:
-setup +9.0 ps at SS, hold +6.9 ps at FF, no router marker, no LVS short, no
-drc violation on the windows the deck ran on, no slew pin, 1.66% and 1.95%
-of drop. The clock skew across the slice boundaries is now 27.0 ps at SS
-and 28.1 ps at FF (`make boundary-skew`, 30 ps allowed), and `scan_en`,
-the floorplan of both placed levels, scan flush, the views, the physical
-checks, four-state, latency and the proofs pass. Flat timing fails: setup
--8.1 ps at SS on slice 7's AR lane from the west block into channel 3|4,
-and hold -3.7 ps at FF from `idx_data` into the index port's entry
-register. The miss stands in `signoff/pending`. `signoff run --release` was
-not run on this build. The drc group ran the deck on 339 of the die's 1,691
-windows, and asap7 has no LVS deck, so lvs traced the GDS's metal to the
-cells' pins.
+**Status: signed off. SIGNOFF PASS at both levels, and flat timing with the
+coupling between the levels meets setup and hold at SS and FF in both
+modes.** `make signoff` ran on a clean checkout of commit `ab9277a` in
+2 h 0 min (`runs/top_r20.rst`), and all 16 of its steps pass. Its `build/`
+was a copy of `top_r19`'s, so the stages whose inputs had not changed (the
+slice, `slice_r5`, and the top up to its flavor swaps) were taken from that
+run, a `make signoff` with an empty `build/` at commit `2241031`
+(`runs/top_r19.rst`); every check and both sign-off runs ran in full. No
+run with an empty `build/` was made at `ab9277a`. The top, `top_r20`, is
+`top_r19` with the flat-timing ECO of `flow/ege_top/flat_eco.txt`: a
+stronger gate on slice 7's AR hop from the west block into channel 3|4, and
+a delay cell on 14 `idx_data` bits into the index port. SIGNOFF PASS
+ege_slice with 28 groups and ege_top with 29: setup +9.0 ps at SS, hold
++6.9 ps at FF, no router marker, no LVS short, no drc violation on the
+windows the deck ran on, no slew pin, 1.66% and 1.95% of drop. Flat timing
+meets setup by +5.2 ps at SS and hold by +3.8 ps at FF (`top_r19`: -8.1 and
+-3.7 ps). The clock skew across the slice boundaries is 27.0 ps at SS and
+28.1 ps at FF (`make boundary-skew`, 30 ps allowed), and `scan_en`, the
+floorplan of both placed levels, scan flush, the views, the physical checks,
+four-state, latency and the proofs pass. `signoff/pending` is empty.
+`signoff run --release` was not run on this build. The drc group ran the
+deck on 339 of the die's 1,691 windows, and asap7 has no LVS deck, so lvs
+traced the GDS's metal to the cells' pins.
 
 Release 1.1 (commit `5ff4084`, `runs/release_1_1.rst`) rebuilt `top_r17f`,
 which met flat timing but missed the boundary skew (62.4 ps at SS). Release
@@ -52,12 +55,19 @@ to 118 ps late in the clock tree and spread the top's port registers 79.0 ps
 because the table read into the resolve stage missed setup by 24.8 ps at SS.
 No port's cycle timing changed, and the slice's RTL is as frozen.
 
-Open and weak points on `top_r19`:
+Open and weak points on `top_r20`:
 
-- Flat timing: -8.1 ps of setup at SS and -3.7 ps of hold at FF
-  (`signoff/pending`), paths named above. No ECO has been tried on them.
-  The clock trim takes buffers of any threshold voltage, and two of its six
-  cells on `top_r19` are SLVT.
+- Flat margins are small: +5.2 ps of setup at SS (`u_tile_mid_0/in_ready`
+  into slice 0's tile scale register) and +3.8 ps of hold at FF
+  (`tile_ready[6]` into `u_tile_east_6`). The flat-timing ECO names its
+  cells and their masters, so it fits this layout only; on another it stops
+  at the first cell that differs (FLW-1151, FLW-1152), and its edits must
+  then be chosen again from `make flat-timing`.
+- The ECO's edit list is written by code that repeats `top_eco.tcl`'s
+  (`top_flat_eco.tcl`); sharing it would change the slew ECO stage's inputs
+  and run that stage again.
+- The clock trim takes buffers of any threshold voltage, and two of its six
+  cells are SLVT.
 - Global routing still starts with 11,719 overflow (M6 7,734, M5 2,434; `top_r17f`: 11,851),
   not zero; the detailed router clears it in its own passes. Probes of
   the global route alone (`make top-grt-probe`, `runs/top_grt_probe.rst`)
@@ -66,8 +76,14 @@ Open and weak points on `top_r19`:
   gcell column astride each slice's west edge, whose cause is not proved.
   No detailed route has been run on a lower adjustment.
 - The spine fix (`top_spine_fix.tcl`, last needed on `top_r17f` at
-  `1e4a544`) still runs in `make top-eco`; on `top_r19` it found no clock
-  spine net to route again and changed nothing.
+  `1e4a544`) still runs in `make top-eco`; on `top_r19`, whose slew ECO
+  `top_r20` keeps, it found no clock spine net to route again and changed
+  nothing. Taking it out of the stage changes the stage's inputs and runs
+  the slew ECO again (about 1 h 40 min), which was not done.
+- The stages' stamps name the previous stamp by its full path, so a
+  checkout at another path rebuilds every stage, and slice placement also
+  reruns when `flow/scripts/scan_stitch.tcl` is newer than its stamp. Both
+  only cause extra rebuilds.
 - Memory: the ECO's third round, routed against the kept wires as ordinary
   nets, peaked at 40.3 GB at 12 threads in its guides-tiles passes (the
   top's own detailed route: 26.9 GB), so nothing large may run beside it on
@@ -76,7 +92,7 @@ Open and weak points on `top_r19`:
   now retries with that net's wire taken off, and on `top_r17` none stopped
   it.
 - Reserved tracks over slice 0 are 85.9% used (812 of 945, bus nets 798,
-  `make reserved-use` on `top_r17f`), above the bus plan's 85% once scan,
+  `make reserved-use` on `top_r20`), above the bus plan's 85% once scan,
   clock and reset nets are counted; no track is shared and no net leaves
   them.
 - One mutant survives the top's mutants group: `clk` inverted at the clock
@@ -97,8 +113,10 @@ Open and weak points on `top_r19`:
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at. The runs are
-recorded in `runs/`. The figures of `top_r19` are those of `make signoff`
-from a clean checkout of `2241031` (`runs/top_r19.rst`); those of
+recorded in `runs/`. The figures of `top_r20` are those of `make signoff`
+on a clean checkout of `ab9277a` (`runs/top_r20.rst`), with the stages
+that did not change taken from `top_r19`'s `make signoff` at `2241031`
+(`runs/top_r19.rst`); those of
 `top_r17f`, release 1.1's `make signoff` at `5ff4084`
 (`runs/release_1_1.rst`); those
 of `top_r12`, release 1.0's `make signoff` at `f660062`; the bench,
@@ -107,24 +125,24 @@ coverage and mutant figures those of CI and of the whole sign-off runs.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +4.6 ps setup at SS (output path; +33.3 ps inside), +3.7 ps hold at FF, both modes met | `slice_r5`, sign-off at `bda52c6` |
-| Core clock, top | 888 ps | +9.0 ps setup at SS, +6.9 ps hold at FF, both modes (`top_r17f`: +14.2 and +6.1 ps; `top_r14l`: +10.1 and +9.3 ps; `top_r14` before the ECO and the flavor swaps: -67.7 and -0.8 ps; `top_r12`, release 1.0: -115.4 and +5.3 ps) | `top_r19` sign-off in `make signoff` at `2241031` |
-| Registers across a slice boundary | within 30 ps | 27.0 ps at SS and 28.1 ps at FF between registers that a path through a slice port joins, from the slices' `clk` pins at 437.1 to 471.8 ps (SS) (`top_r17f`: 62.4 and 51.2 ps, missed) | `make boundary-skew` on `top_r19` in `make signoff` at `2241031` |
+| Core clock, top | 888 ps | +9.0 ps setup at SS, +6.9 ps hold at FF, both modes (`top_r19` the same; `top_r17f`: +14.2 and +6.1 ps; `top_r14l`: +10.1 and +9.3 ps; `top_r14` before the ECO and the flavor swaps: -67.7 and -0.8 ps; `top_r12`, release 1.0: -115.4 and +5.3 ps) | `top_r20` sign-off in `make signoff` at `ab9277a` |
+| Registers across a slice boundary | within 30 ps | 27.0 ps at SS and 28.1 ps at FF between registers that a path through a slice port joins, from the slices' `clk` pins at 437.1 to 471.8 ps (SS) (`top_r17f`: 62.4 and 51.2 ps, missed) | `make boundary-skew` on `top_r20` in `make signoff` at `ab9277a` |
 | Ring clock | 5 ns, asynchronous | met in the slice | `slice_r5` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
 | Read latency at full rate, 16 outstanding fetches | requirement: under about 64 cycles (estimate); specification: 56 cycles at the slice pins, which is 54 at AXI ports 0 to 3 and 52 at ports 4 to 7, from the AR handshake to the first R beat (section Outstanding fetches and staging cover) | 52 cycles, the largest fixed latency on all eight ports that keeps full rate; the 54 of ports 0 to 3 is derived, not measured apart | bench `+test=latency` |
 | Slice cells | about 24,000 (estimate) | 42,143 placed after routing (36,801 at synthesis) | `slice_r5` |
-| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 62,069 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r19`, `make check-slvt` |
+| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 62,083 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r20`, `make check-slvt` |
 | Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.3% | `make check-util` (`slice_r5`) |
-| SLVT share | at most 35% of cells | 17.4% (slice), 24.7% (top, 15,343 of 62,069), 18.5% overall | `make check-slvt` (`slice_r5`, `top_r19`) |
-| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r19`) |
+| SLVT share | at most 35% of cells | 17.4% (slice), 24.7% (top, 15,343 of 62,083), 18.5% overall | `make check-slvt` (`slice_r5`, `top_r20`) |
+| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r20`) |
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
 | Reserved M6 tracks | empty in the routed slice, supplies included | 0 of 8,890 M6 shapes too close | `make check-reserved` (`slice_r5`) |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.66% VDD and 1.95% VSS; sums 2.47% and 2.76% | `slice_r5` sign-off, `top_r19` sign-off, `make check-ir-sum` |
-| Flat timing, both modes | met with extracted parasitics | **missed**: -8.1 ps setup at SS in func (slice 7's AR lane, west block to channel 3\|4), -3.7 ps hold at FF in func and -1.8 ps in shift (`idx_data` into the index port), with the coupling between the levels (`top_r17f`: +7.2 and +3.7 ps, met) | `make flat-timing` on `top_r19` in `make signoff` at `2241031`, `signoff/pending` |
-| `scan_en` at the shift period | half the period, both levels | met: slice +2,765.8 ps setup and +26.7 ps hold, top +295.9 and +43.6 ps, flat +120.8 and +32.6 ps (worst of SS and FF) | `make scan-en-timing` on `top_r19` |
-| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r19`) |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.66% VDD and 1.95% VSS; sums 2.47% and 2.76% | `slice_r5` sign-off, `top_r20` sign-off, `make check-ir-sum` |
+| Flat timing, both modes | met with extracted parasitics | met: +5.2 ps setup at SS and +3.8 ps hold at FF, +5.2 ps hold in shift, with the coupling between the levels (`top_r19`: -8.1 and -3.7 ps, missed; `top_r17f`: +7.2 and +3.7 ps) | `make flat-timing` on `top_r20` in `make signoff` at `ab9277a` |
+| `scan_en` at the shift period | half the period, both levels | met: slice +2,765.8 ps setup and +26.7 ps hold, top +295.9 and +43.6 ps, flat +124.0 and +33.0 ps (worst of SS and FF) | `make scan-en-timing` on `top_r20` |
+| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r20`) |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r19` sign-off; the slice's `signoff --only mutants` at `add8766` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r20` sign-off; the slice's `signoff --only mutants` at `add8766` |
 
 ## Using it
 
@@ -140,7 +158,7 @@ protocol models.
 | `make signoff` | both levels from the RTL to GDS, the hand-off views of both levels and their read-back, `signoff run` in full on both levels, and the project's own checks below (outside CI, some hours) |
 | `make slice-final`, `make slice-views`, `make top-final` | the flow of each level under `build/flow/`; the top's final steps begin with the flavor swaps on the routed top (`top_vt_eco.tcl`) |
 | `make views`, `make views-check` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) in `build/views/`, and their read-back in OpenROAD and KLayout |
-| `make top-eco` | the slew ECO on the routed top in three rounds (each chosen on an extracted copy and replayed on the routed database; the first two route only the touched nets with every other wire held, the third routes them against the kept wires as ordinary nets and repairs every marker), a clock spine net that changes tracks over a slice routed again in one row, then the flavor swaps, in `build/flow/ege_top_eco/`, whose final views then replace the top's; part of `make signoff` |
+| `make top-eco` | the slew ECO on the routed top in three rounds (each chosen on an extracted copy and replayed on the routed database; the first two route only the touched nets with every other wire held, the third routes them against the kept wires as ordinary nets and repairs every marker), a clock spine net that changes tracks over a slice routed again in one row, then the flavor swaps, in `build/flow/ege_top_eco/`; then the flat-timing edits of `flow/ege_top/flat_eco.txt` (`top_flat_eco.tcl`, routed against the kept wires as ordinary nets) in `build/flow/ege_top_flat_eco/`, whose final views then replace the top's; part of `make signoff` |
 | `make physical-checks` | starting utilization, SLVT share, channel widths, reserved M6 tracks and the summed IR drop |
 | `make scan-flush`, `make flat-timing` | a shift through every chain of the final netlists, and flat timing of the top with every slice |
 | `make boundary-skew` | the `clk` skew between the registers that a path through each slice port joins, on the flat design at SS and FF (at most 30 ps); `BOUNDARY_SKEW_DUMP=1` also writes the register pairs, which `scripts/flat_timing/skew_plan.py` turns into the skew range of each pair of clock domains and the trims that `CLOCK_TRIM` takes |
