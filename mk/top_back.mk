@@ -108,6 +108,18 @@ mkdir -p $(1) && cd $(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -f $(FLOW_HOME
 endef
 orfs_eco = $(call orfs_at,$(TOP_ECO_DIR))
 
+# The last steps of an ECO folder: the final report and the GDS, the route
+# reports of each corner, and the final views in place of the top's.
+define top_final_views
+$(call orfs_at,$(1)) do-6_final.sdc do-6_report
+$(call orfs_at,$(1)) do-gds
+$(call orfs_at,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=slow RUN_LOG_NAME_STEM=route_report_slow run
+$(call orfs_at,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=typical CORNER=TC RUN_LOG_NAME_STEM=route_report_typical run
+$(call orfs_at,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=fast CORNER=BC RUN_LOG_NAME_STEM=route_report_fast run
+cat $(1)/reports/route_{slow,typical,fast}.rpt
+for view in odb gds v spef def sdc; do cp $(1)/results/6_final.$$view $(TOP_RESULTS)/6_final.$$view; done
+endef
+
 .PHONY: top-eco
 top-eco: $(TOP_ECO)
 
@@ -150,13 +162,7 @@ $(TOP_ECO): $(TOP_ROUTE)
 	$(orfs_eco) do-6_1_fill.sdc
 	$(orfs_eco) VT_SWAP_INPUT=5_eco_fix.odb VT_SWAP_STEP=choose RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_swap run
 	$(orfs_eco) VT_SWAP_INPUT=5_eco_fix.odb VT_SWAP_STEP=apply RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_apply run
-	$(orfs_eco) do-6_final.sdc do-6_report
-	$(orfs_eco) do-gds
-	$(orfs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=slow RUN_LOG_NAME_STEM=route_report_slow run
-	$(orfs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=typical CORNER=TC RUN_LOG_NAME_STEM=route_report_typical run
-	$(orfs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=fast CORNER=BC RUN_LOG_NAME_STEM=route_report_fast run
-	cat $(TOP_ECO_DIR)/reports/route_{slow,typical,fast}.rpt
-	for view in odb gds v spef def sdc; do cp $(TOP_ECO_DIR)/results/6_final.$$view $(TOP_RESULTS)/6_final.$$view; done
+	$(call top_final_views,$(TOP_ECO_DIR))
 	mkdir -p $(@D) && touch $@
 
 # Flat-timing ECO on the routed top
@@ -193,13 +199,7 @@ $(TOP_FLAT_ECO): $(TOP_ECO)
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=flat_eco_route run
 	cp $(TOP_FLAT_ECO_DIR)/results/6_flat.odb $(TOP_FLAT_ECO_DIR)/results/6_1_fill.odb
 	cp $(TOP_FLAT_ECO_DIR)/results/6_flat.sdc $(TOP_FLAT_ECO_DIR)/results/6_1_fill.sdc
-	$(orfs_flat_eco) do-6_final.sdc do-6_report
-	$(orfs_flat_eco) do-gds
-	$(orfs_flat_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=slow RUN_LOG_NAME_STEM=route_report_slow run
-	$(orfs_flat_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=typical CORNER=TC RUN_LOG_NAME_STEM=route_report_typical run
-	$(orfs_flat_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_back_report.tcl REPORT_CORNER=fast CORNER=BC RUN_LOG_NAME_STEM=route_report_fast run
-	cat $(TOP_FLAT_ECO_DIR)/reports/route_{slow,typical,fast}.rpt
-	for view in odb gds v spef def sdc; do cp $(TOP_FLAT_ECO_DIR)/results/6_final.$$view $(TOP_RESULTS)/6_final.$$view; done
+	$(call top_final_views,$(TOP_FLAT_ECO_DIR))
 	mkdir -p $(@D) && touch $@
 
 # Global route of the top's tree alone in build/grt_probe/NAME, with each
