@@ -83,15 +83,13 @@ $(TOP_ROUTE_REPORT): $(TOP_FINAL)
 # a twin for half their loads. The third round's route keeps the other nets
 # as ordinary routed nets, so that the router judges the new wires of all
 # three rounds against the kept ones and repairs what it finds (run
-# top_r17). A clock spine net that changes M6 tracks over a slice is then
-# routed again in one row (top_spine_fix.tcl, run top_r17f). The
-# threshold-voltage ECO follows, and the final views then take the place of
+# top_r17). The threshold-voltage ECO follows, and the final views then take the place of
 # the top's. The ECO starts from the routed database (5_route.odb) and makes
 # its own final stage, so it does not wait for top-final, whose results it
 # would overwrite.
 TOP_ECO_DIR := $(FLOW_BUILD)/ege_top_eco
 TOP_ECO := $(call stamp,ege_top,eco,flow/ege_top/config.mk constraints/ege_top.sdc \
-  $(addprefix flow/scripts/,top_eco.tcl top_clock_trim.tcl top_spine_fix.tcl top_vt_eco.tcl top_vt_swap.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl) \
+  $(addprefix flow/scripts/,top_eco.tcl top_eco_edits.tcl top_clock_trim.tcl top_vt_eco.tcl top_vt_swap.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl) \
   flow/scripts/top_final_report_pre.tcl $(FLOW_BUILD)/ege_slice/results/6_final.gds,$(TOP_ROUTE))
 
 # ORFS in an ECO folder of the top's own
@@ -120,6 +118,17 @@ cat $(1)/reports/route_{slow,typical,fast}.rpt
 for view in odb gds v spef def sdc; do cp $(1)/results/6_final.$$view $(TOP_RESULTS)/6_final.$$view; done
 endef
 
+# One ECO round in folder $(1), from database $(2) to $(3), its logs named
+# $(4)_*: a choose session with the script and settings $(5), which writes
+# the edit list, its replay on the database as read, and a route of the
+# touched nets with the settings $(6).
+define eco_round
+$(call orfs_at,$(1)) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(5) RUN_LOG_NAME_STEM=$(4)_choose run
+$(call orfs_at,$(1)) ECO_STEP=apply ECO_INPUT=$(2) ECO_OUTPUT=$(3) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=$(4)_apply run
+$(call orfs_at,$(1)) ECO_STEP=route ECO_INPUT=$(2) ECO_OUTPUT=$(3) NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 $(6) \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=$(4)_route run
+endef
+
 .PHONY: top-eco
 top-eco: $(TOP_ECO)
 
@@ -139,29 +148,13 @@ $(TOP_ECO): $(TOP_ROUTE)
 	  cp $(TOP_ECO_DIR)/results/5_route.odb $(TOP_ECO_DIR)/results/5_clk.odb && \
 	  cp $(TOP_ECO_DIR)/results/5_route.sdc $(TOP_ECO_DIR)/results/5_clk.sdc; \
 	fi
-	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_clk ECO_OUTPUT=5_eco_1 ECO_SLEW_MARGIN=5 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_choose run
-	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_clk ECO_OUTPUT=5_eco_1 \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_apply run
-	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_clk ECO_OUTPUT=5_eco_1 NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_1_route run
-	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_2 ECO_SLEW_MARGIN=5 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_2_choose run
-	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_2 \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_2_apply run
-	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_2 NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_2_route run
-	$(orfs_eco) ECO_STEP=choose ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco ECO_SLEW_MARGIN=5 ECO_SPLIT_LOADS=16 \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_3_choose run
-	$(orfs_eco) ECO_STEP=apply ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_3_apply run
-	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
-	  ECO_KEPT_WIRES=routed ECO_ROUTE_ATTEMPTS=6 \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_3_route run
-	$(orfs_eco) ECO_INPUT=5_eco ECO_OUTPUT=5_eco_fix RUN_SCRIPT=$(CURDIR)/flow/scripts/top_spine_fix.tcl RUN_LOG_NAME_STEM=spine_fix run
-	$(orfs_eco) ECO_STEP=route ECO_INPUT=5_eco ECO_OUTPUT=5_eco_fix NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=spine_route run
+	$(call eco_round,$(TOP_ECO_DIR),5_clk,5_eco_1,eco_1,ECO_STEP=choose ECO_SLEW_MARGIN=5 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl,)
+	$(call eco_round,$(TOP_ECO_DIR),5_eco_1,5_eco_2,eco_2,ECO_STEP=choose ECO_SLEW_MARGIN=5 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl,)
+	$(call eco_round,$(TOP_ECO_DIR),5_eco_2,5_eco,eco_3,ECO_STEP=choose ECO_SLEW_MARGIN=5 ECO_SPLIT_LOADS=16 RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl,\
+	  ECO_KEPT_WIRES=routed ECO_ROUTE_ATTEMPTS=6)
 	$(orfs_eco) do-6_1_fill.sdc
-	$(orfs_eco) VT_SWAP_INPUT=5_eco_fix.odb VT_SWAP_STEP=choose RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_swap run
-	$(orfs_eco) VT_SWAP_INPUT=5_eco_fix.odb VT_SWAP_STEP=apply RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_apply run
+	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb VT_SWAP_STEP=choose RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_swap run
+	$(orfs_eco) VT_SWAP_INPUT=5_eco.odb VT_SWAP_STEP=apply RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_vt_apply run
 	$(call top_final_views,$(TOP_ECO_DIR))
 	mkdir -p $(@D) && touch $@
 
@@ -177,7 +170,7 @@ $(TOP_ECO): $(TOP_ROUTE)
 # views take the place of the top's.
 TOP_FLAT_ECO_DIR := $(FLOW_BUILD)/ege_top_flat_eco
 TOP_FLAT_ECO := $(call stamp,ege_top,flat_eco,flow/ege_top/config.mk constraints/ege_top.sdc flow/ege_top/flat_eco.txt \
-  $(addprefix flow/scripts/,top_flat_eco.tcl top_eco.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl) \
+  $(addprefix flow/scripts/,top_flat_eco.tcl top_eco.tcl top_eco_edits.tcl top_areas.tcl top_back_report.tcl top_drt_pre.tcl top_drt_post.tcl top_guides.tcl) \
   flow/scripts/top_final_report_pre.tcl $(FLOW_BUILD)/ege_slice/results/6_final.gds,$(TOP_ECO))
 orfs_flat_eco = $(call orfs_at,$(TOP_FLAT_ECO_DIR))
 
@@ -190,13 +183,8 @@ $(TOP_FLAT_ECO): $(TOP_ECO)
 	cp $(TOP_ECO_DIR)/results/6_1_fill.odb $(TOP_FLAT_ECO_DIR)/results/6_vt.odb
 	cp $(TOP_ECO_DIR)/results/6_1_fill.sdc $(TOP_FLAT_ECO_DIR)/results/6_vt.sdc
 	cp $(TOP_ECO_DIR)/results/5_route.sdc $(TOP_ECO_DIR)/results/4_cts.sdc $(TOP_FLAT_ECO_DIR)/results/
-	$(orfs_flat_eco) ECO_INPUT=6_vt ECO_OUTPUT=6_flat FLAT_ECO_EDITS=$(CURDIR)/flow/ege_top/flat_eco.txt \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_flat_eco.tcl RUN_LOG_NAME_STEM=flat_eco_choose run
-	$(orfs_flat_eco) ECO_STEP=apply ECO_INPUT=6_vt ECO_OUTPUT=6_flat \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=flat_eco_apply run
-	$(orfs_flat_eco) ECO_STEP=route ECO_INPUT=6_vt ECO_OUTPUT=6_flat NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=20 \
-	  ECO_KEPT_WIRES=routed ECO_ROUTE_ATTEMPTS=6 \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=flat_eco_route run
+	$(call eco_round,$(TOP_FLAT_ECO_DIR),6_vt,6_flat,flat_eco,FLAT_ECO_EDITS=$(CURDIR)/flow/ege_top/flat_eco.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_flat_eco.tcl,ECO_KEPT_WIRES=routed ECO_ROUTE_ATTEMPTS=6)
 	cp $(TOP_FLAT_ECO_DIR)/results/6_flat.odb $(TOP_FLAT_ECO_DIR)/results/6_1_fill.odb
 	cp $(TOP_FLAT_ECO_DIR)/results/6_flat.sdc $(TOP_FLAT_ECO_DIR)/results/6_1_fill.sdc
 	$(call top_final_views,$(TOP_FLAT_ECO_DIR))

@@ -8,6 +8,7 @@
 # checker markers at sign-off, against 362 before its ECO).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] top_areas.tcl]
+source [file join [file dirname [info script]] top_eco_edits.tcl]
 
 # setup and hold at each corner, slew and capacitance violations
 proc report_corners {when} {
@@ -44,26 +45,9 @@ proc cells_beside {rows inst} {
   return $found
 }
 
-# pins of a net, as inst/pin and port names
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 proc in_window {box window} {
   lassign $window x0 y0 x1 y1
   return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
-}
-
-proc is_filler {master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  return [expr {$master ne "NULL" && [$master getType] eq "CORE_SPACER"}]
 }
 
 if {$::env(ECO_STEP) ni {choose apply route}} {
@@ -101,13 +85,7 @@ if {$::env(ECO_STEP) eq "choose"} {
   report_corners before
 
   # Placement and connections before the repair
-  foreach inst [$block getInsts] {
-    set placed_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] \
-      [$inst getOrient]]
-  }
-  foreach net [$block getNets] {
-    set pins_before([$net getName]) [net_pins $net]
-  }
+  eco_record_before
 
   remove_fillers
   global_route -start_incremental
@@ -299,42 +277,7 @@ if {$::env(ECO_STEP) eq "choose"} {
   }
   utl::info FLW 1102 "placement violations [check_placement -verbose], [dict size $free] cells moved aside for resized repeaters"
 
-  # Edit list
-  # Every cell that is new, resized or moved, with its place, and every net
-  # that is new or whose pins changed, with its pins.
-  set stream [open $edit_list w]
-  set edits 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![info exists placed_before($name)] || $placed_before($name) ne $now} {
-      puts $stream [list inst $name [[$inst getMaster] getName] {*}[$inst getLocation] \
-        [$inst getOrient] [$inst getPlacementStatus]]
-      incr edits
-    }
-  }
-  foreach inst_name [array names placed_before] {
-    if {[$block findInst $inst_name] eq "NULL" && ![is_filler [lindex $placed_before($inst_name) 0]]} {
-      puts $stream [list remove_inst $inst_name]
-      incr edits
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set pins [net_pins $net]
-    if {![info exists pins_before($name)] || $pins_before($name) ne $pins} {
-      puts $stream [list net $name $pins]
-      incr edits
-    }
-  }
-  foreach net_name [array names pins_before] {
-    if {[$block findNet $net_name] eq "NULL"} {
-      puts $stream [list remove_net $net_name]
-      incr edits
-    }
-  }
-  close $stream
+  set edits [eco_write_edits $edit_list]
   utl::info FLW 1116 "$edits edits written to [file tail $edit_list]"
   exit
 }

@@ -13,6 +13,7 @@
 # locked around the legalizer.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] top_areas.tcl]
+source [file join [file dirname [info script]] top_eco_edits.tcl]
 
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
@@ -20,23 +21,6 @@ set edit_list $::env(RESULTS_DIR)/${eco_output}_edits.txt
 read_db $::env(RESULTS_DIR)/$eco_input.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# pins of a net, as inst/pin and port names (as top_eco.tcl writes them)
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc is_filler {master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  return [expr {$master ne "NULL" && [$master getType] eq "CORE_SPACER"}]
-}
 
 proc find_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -58,40 +42,22 @@ proc find_cell {name master_name} {
   return $inst
 }
 
-proc output_iterm {inst} {
+# the one signal input or output pin of inst (direction Input or Output)
+proc signal_iterm {inst direction} {
   set found {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm is${direction}Signal]} {
       lappend found $iterm
     }
   }
   if {[llength $found] != 1} {
-    utl::error FLW 1153 "[$inst getName] has [llength $found] signal outputs, not one"
-  }
-  return [lindex $found 0]
-}
-
-proc input_iterm {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
-    }
-  }
-  if {[llength $found] != 1} {
-    utl::error FLW 1153 "[$inst getName] has [llength $found] signal inputs, not one"
+    utl::error FLW 1153 "[$inst getName] has [llength $found] signal [string tolower $direction]s, not one"
   }
   return [lindex $found 0]
 }
 
 # Placement and connections before the edits
-foreach inst [$block getInsts] {
-  set placed_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getOrient]]
-}
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [net_pins $net]
-}
+eco_record_before
 remove_fillers
 
 # Edits
@@ -123,7 +89,7 @@ foreach line $lines {
       }
       lassign $line - name master_name new_master_name
       set inst [find_cell $name $master_name]
-      set out [output_iterm $inst]
+      set out [signal_iterm $inst Output]
       set net [$out getNet]
       if {$net eq "NULL"} {
         utl::error FLW 1157 "$name drives no net"
@@ -147,8 +113,8 @@ foreach line $lines {
       # the new cell alone
       $out disconnect
       $out connect $new_net
-      [input_iterm $new] connect $new_net
-      [output_iterm $new] connect $net
+      [signal_iterm $new Input] connect $new_net
+      [signal_iterm $new Output] connect $net
       # placed at the loads' middle, legalized below
       set sum_x 0
       set sum_y 0
@@ -190,40 +156,17 @@ foreach inst $locked {
 }
 utl::info FLW 1162 "placement violations [check_placement -verbose]"
 
-# Edit list, in top_eco.tcl's form: every cell that is new, resized or
-# moved, with its place, and every net that is new or whose pins changed.
-set stream [open $edit_list w]
-set edits 0
+# Cells that the edits did not name must not move
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![info exists placed_before($name)] || $placed_before($name) ne $now} {
-    puts $stream [list inst $name [[$inst getMaster] getName] {*}[$inst getLocation] \
-      [$inst getOrient] [$inst getPlacementStatus]]
-    incr edits
-    if {[info exists placed_before($name)] && [lindex $placed_before($name) 0] eq [[$inst getMaster] getName]} {
-      incr moved
-    }
+  if {![info exists placed_before($name)]} continue
+  lassign $placed_before($name) master location orient
+  if {$master eq [[$inst getMaster] getName] && ($location ne [$inst getLocation] || $orient ne [$inst getOrient])} {
+    incr moved
   }
 }
-foreach inst_name [array names placed_before] {
-  if {[$block findInst $inst_name] eq "NULL" && ![is_filler [lindex $placed_before($inst_name) 0]]} {
-    puts $stream [list remove_inst $inst_name]
-    incr edits
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set pins [net_pins $net]
-  if {![info exists pins_before($name)] || $pins_before($name) ne $pins} {
-    puts $stream [list net $name $pins]
-    incr edits
-  }
-}
-close $stream
 if {$moved} {
   utl::error FLW 1163 "$moved cells that the edits did not name moved in legalization"
 }
-utl::info FLW 1164 "$edits edits written to [file tail $edit_list]"
+utl::info FLW 1164 "[eco_write_edits $edit_list] edits written to [file tail $edit_list]"

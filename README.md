@@ -63,9 +63,6 @@ Open and weak points on `top_r20`:
   cells and their masters, so it fits this layout only; on another it stops
   at the first cell that differs (FLW-1151, FLW-1152), and its edits must
   then be chosen again from `make flat-timing`.
-- The ECO's edit list is written by code that repeats `top_eco.tcl`'s
-  (`top_flat_eco.tcl`); sharing it would change the slew ECO stage's inputs
-  and run that stage again.
 - The clock trim takes buffers of any threshold voltage, and two of its six
   cells are SLVT.
 - Global routing still starts with 11,719 overflow (M6 7,734, M5 2,434; `top_r17f`: 11,851),
@@ -75,11 +72,10 @@ Open and weak points on `top_r20`:
   adjustment of 0.60 causes most of it (total 8,401 with none), and in the
   gcell column astride each slice's west edge, whose cause is not proved.
   No detailed route has been run on a lower adjustment.
-- The spine fix (`top_spine_fix.tcl`, last needed on `top_r17f` at
-  `1e4a544`) still runs in `make top-eco`; on `top_r19`, whose slew ECO
-  `top_r20` keeps, it found no clock spine net to route again and changed
-  nothing. Taking it out of the stage changes the stage's inputs and runs
-  the slew ECO again (about 1 h 40 min), which was not done.
+- `flow/scripts/top_spine_fix.tcl` routes a clock spine net that changes M6
+  tracks over a slice again in one row. The top of record does not need it
+  (on `top_r20` it found no such net), so it stays in the tree outside the
+  build and CI; it runs as a step of `make top-eco` at commit `04544a5`.
 - The stages' stamps name the previous stamp by its full path, so a
   checkout at another path rebuilds every stage, and slice placement also
   reruns when `flow/scripts/scan_stitch.tcl` is newer than its stamp. Both
@@ -158,7 +154,7 @@ protocol models.
 | `make signoff` | both levels from the RTL to GDS, the hand-off views of both levels and their read-back, `signoff run` in full on both levels, and the project's own checks below (outside CI, some hours) |
 | `make slice-final`, `make slice-views`, `make top-final` | the flow of each level under `build/flow/`; the top's final steps begin with the flavor swaps on the routed top (`top_vt_eco.tcl`) |
 | `make views`, `make views-check` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) in `build/views/`, and their read-back in OpenROAD and KLayout |
-| `make top-eco` | the slew ECO on the routed top in three rounds (each chosen on an extracted copy and replayed on the routed database; the first two route only the touched nets with every other wire held, the third routes them against the kept wires as ordinary nets and repairs every marker), a clock spine net that changes tracks over a slice routed again in one row, then the flavor swaps, in `build/flow/ege_top_eco/`; then the flat-timing edits of `flow/ege_top/flat_eco.txt` (`top_flat_eco.tcl`, routed against the kept wires as ordinary nets) in `build/flow/ege_top_flat_eco/`, whose final views then replace the top's; part of `make signoff` |
+| `make top-eco` | the slew ECO on the routed top in three rounds (each chosen on an extracted copy and replayed on the routed database; the first two route only the touched nets with every other wire held, the third routes them against the kept wires as ordinary nets and repairs every marker), then the flavor swaps, in `build/flow/ege_top_eco/`; then the flat-timing edits of `flow/ege_top/flat_eco.txt` (`top_flat_eco.tcl`, routed against the kept wires as ordinary nets) in `build/flow/ege_top_flat_eco/`, whose final views then replace the top's; part of `make signoff` |
 | `make physical-checks` | starting utilization, SLVT share, channel widths, reserved M6 tracks and the summed IR drop |
 | `make scan-flush`, `make flat-timing` | a shift through every chain of the final netlists, and flat timing of the top with every slice |
 | `make boundary-skew` | the `clk` skew between the registers that a path through each slice port joins, on the flat design at SS and FF (at most 30 ps); `BOUNDARY_SKEW_DUMP=1` also writes the register pairs, which `scripts/flat_timing/skew_plan.py` turns into the skew range of each pair of clock domains and the trims that `CLOCK_TRIM` takes |
