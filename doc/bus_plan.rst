@@ -148,13 +148,12 @@ channel it crosses and in the area at each end of each crossing, so every top
 wire over a slice runs between two repeaters and no unbuffered top segment is
 longer than one slice pitch (102.384 um). A signal that moves between a lane
 and a reserved track does so in a channel, through that channel's repeater.
-The routed top has 7,216 repeaters (runs ``top_r12``, ``top_r17f`` and ``top_r20``). As
-BUFx4, up to run ``top_r13``, a repeater took 123 to 129 ps for a slice hop
-at SS on the global routes; as BUFx8, 48 to 65 ps routed (run ``top_r14``,
-commit ``0d2f705``). Each wire between two repeaters keeps to its track's
-gcell row in detailed routing: the router's guides of a wire that global
-routing moved to another row are replaced by one M6 run along its own row
-(``flow/scripts/top_guides.tcl``; 1,892 wires on run ``top_r14``).
+The routed top of record, run ``top_r21``, has 7,216 repeaters, each a
+BUFx8, which takes 48 to 65 ps for a slice hop at SS routed (run
+``top_r14``, commit ``0d2f705``). Each wire between two repeaters keeps to
+its track's gcell row in detailed routing: the router's guides of a wire
+that global routing moved to another row are replaced by one M6 run along
+its own row (``flow/scripts/top_guides.tcl``).
 
 Each signal keeps one reserved track over its whole run, and a station
 register passes its signal on at the same height, so a signal crosses every
@@ -179,30 +178,24 @@ what it carries. A clock or reset net leads back through buffers to
 ``clk``, ``ring_clk``, one of the two resets or ``scan_en``, and a scan net
 is one of the top's own chains on its way back west, which leads forward to
 a single scan input. Every other net is a bus net. The table is its run on
-the routed top of run ``top_r14`` (commit ``0d2f705``), with the figures of
-``top_r12`` (the release run, commit ``f660062``) in the last two columns.
-``make reserved-use`` on ``top_r14l``, after its slew ECO and flavor
-swaps, gives the same table.
+the final database of the top of record, run ``top_r21``
+(``runs/top_r21.rst``, ``make signoff`` at commit ``d21e7fd``). Overlaps
+count the tracks on which two nets overlap over the slice, each a short,
+and leaving counts the nets that leave the reserved tracks there.
 
-=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ===========  =========
-Slice  Planned   Bus nets   Scan   Clock and   Tracks  of 945  Overlaps  Leaving  Nets in    Overlaps,    Leaving,
-       on M6     on tracks  nets   reset nets  used                               the strip  ``top_r12``  ``top_r12``
-=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ===========  =========
-0      803       798        7      7           807     85.4%   4         0        6          38           3
-1      756       750        8      7           760     80.4%   3         0        6          26           1
-2      709       703        8      7           713     75.4%   4         0        6          19           1
-3      662       656        8      7           667     70.6%   3         0        6          20           2
-4      615       609        8      6           623     65.9%   0         0        6          15           3
-5      568       562        8      5           575     60.8%   0         0        6          12           1
-6      521       515        8      5           528     55.9%   0         0        6          10           0
-7      523       517        8      3           528     55.9%   0         0        6          14           4
-=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========  ===========  =========
-
-On ``top_r20`` (``runs/top_r20.rst``, commit ``ab9277a``), the top of
-record, ``make reserved-use`` gives the same bus nets and tracks used
-812, 765, 718, 671, 623, 575, 528 and 528 over slices 0 to 7 (slice 0
-85.9% full), with 798 bus, 7 scan and 7 clock and reset nets over slice 0,
-with no overlap and no net leaving the tracks at any slice.
+=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========
+Slice  Planned   Bus nets   Scan   Clock and   Tracks  of 945  Overlaps  Leaving  Nets in
+       on M6     on tracks  nets   reset nets  used                               the strip
+=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========
+0      803       798        7      7           812     85.9%   0         0        6
+1      756       750        8      7           765     81.0%   0         0        6
+2      709       703        8      7           718     76.0%   0         0        6
+3      662       656        8      7           671     71.0%   0         0        6
+4      615       609        8      6           623     65.9%   0         0        6
+5      568       562        8      5           575     60.8%   0         0        6
+6      521       515        8      5           528     55.9%   0         0        6
+7      523       517        8      3           528     55.9%   0         0        6
+=====  ========  =========  =====  ==========  ======  ======  ========  =======  =========
 
 The bus nets stay within the plan's 85% at every position (798 of 803 over
 slice 0, 84.4% of the tracks). With the top's own scan returns and clock and
@@ -220,45 +213,16 @@ two nets, its feed to channel 3|4 and the chain back to the west block, and
 the ``ring_clk`` tree crosses slices 0 to 4 on two nets. Slice 7 sees only
 ``clk``, ``rst_n`` and ``scan_en``.
 
-The flow's own assignment on ``top_r12`` reported 821, 830, 783, 736, 690,
-640, 593 and 537 signals over slices 0 to 7 (counted over the top's 950
-tracks, message FLW-0990). That is 3 to 61 more than the routed top carries
-across each slice, counting every net in the table and the strip. The count
-was taken before global placement, and we have not traced the difference.
+The flow's own assignment reports 825, 834, 787, 740, 690, 640, 593 and
+537 signals over slices 0 to 7 (counted over the top's 950 tracks before
+global placement, message FLW-0990, in the build of ``top_r21``). That is
+3 to 63 more than the routed top carries across each slice, counting every
+net in the table and the strip, and the difference has not been traced.
 
-The overlaps column counts tracks on which two nets overlap over the slice,
-14 on ``top_r14`` against 154 on ``top_r12``; each is a short. On
-``top_r12`` the global router had moved 1,916 crossing wires out of their
-tracks' gcell rows, and the detailed router then shared tracks in the rows
-that were too full. ``top_r13`` and ``top_r14`` give those wires their own
-rows back before detailed routing (``flow/scripts/top_guides.tcl``). Ten of
-the 14 left lie on tracks 49 to 51 (y = 9.8 to 10.2 um) over slices 0 to 3,
-in gcell rows that hold more assigned signals than reserved tracks, for
-example ``channel_0_1_wire_622`` and ``channel_0_1_wire_632`` on the track
-at y = 10.000 um over slice 0.
-
-The row at y = 9.690 to 10.260 um has three reserved tracks and no strap,
-and the assignment (``flow/scripts/top_tracks.tcl``) gave out exactly
-three. But it merges the crossings on both sides of a station register
-into one signal when the nets between them have fewer than 8 pins, and at
-AR mid station 4 the stage's control nets tie four data bits
-(``ar_at_mid_w[168]`` to ``[170]`` and ``[221]``) to the east-bound ready
-from ``u_ar_west_4``. Those five signals got one track between them, all
-25 of their repeaters went into that row, and the row carries 7 wires on 3
-tracks over slices 0 to 3. The merge should take only a signal that passes
-through the register, with one side wholly west of it and the other wholly
-east, and the assignment should count wires rather than merged signals
-over each slice. Both are built since ``top_r16`` (``runs/top_r17.rst``):
-the merge takes only a register that passes one signal through, and the
+The assignment merges the crossings on both sides of a station register
+into one signal only where the register passes one signal through, and the
 flow stops before global placement (``FLW-0993``) when a signal would put
-two wires over one slice. The four AR bits then get tracks of their own,
-which costs four tracks over each of slices 0 to 3 (825, 834, 787 and 740
-of 950 assigned before global placement, against 821, 830, 783 and 736).
-
-No net leaves the reserved tracks over a slice on ``top_r14`` (15 on
-``top_r12``, where eleven moved onto the slice's own M6 track beside a
-reserved one and dropped to M5 inside the slice, and four went down to M3 to
-M5 inside slice 7's east edge).
+two wires over one slice.
 
 
 Buses
@@ -367,18 +331,11 @@ crosses slices 1 to 4 with a repeater in each channel, about 410 um. Such a
 hop gets 360 ps, the same as the top's AXI ports, for the station's clock to
 output or setup time, the repeaters, the M6 wire and 30 ps of skew, and the
 slice keeps 501 ps. The top times these hops against the slice's timing
-views. On ``top_r12`` at sign-off (the release run, commit ``f660062``)
-every hop to or from a slice pin closes. The least setup slack at SS is
-+2.3 ps, on ``tile_ready`` from ``u_tile_mid_1`` to slice 1, and the least
-hold slack at FF is +23.4 ps, on ``axi_rid`` from ``u_r_mid_4`` to slice 4.
-On ``top_r10`` two of these ready paths had missed setup, by 18.7 and
-7.2 ps. The hops between two stations of the top that cross slices do not
-all close on ``top_r12``. The worst is -108.9 ps at SS, from slice 6's AR
-stage in channel 3|4 to its stage at the west port (``u_ar_mid_6`` to
-``u_ar_west_6``). On ``top_r20`` every one of these paths closes at
-sign-off, since the whole top meets setup by 9.0 ps at SS and hold by
-6.9 ps at FF (commit ``ab9277a``), and in flat timing with the coupling
-between the levels (+5.2 ps setup at SS, +3.8 ps hold at FF).
+views. On ``top_r21`` every hop to or from a slice pin, and every hop
+between two stations of the top that crosses slices, closes at sign-off,
+where the whole top meets setup by 9.0 ps at SS and hold by 6.9 ps at FF,
+and in flat timing with the coupling between the levels (+5.2 ps setup at
+SS and +3.8 ps hold at FF, ``make signoff`` at commit ``d21e7fd``).
 
 A lane has no register. Its input and output budgets of 380 ps leave
 888 - 27 - 380 - 380 = 101 ps from pin to pin for the two lane buffers and

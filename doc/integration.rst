@@ -137,8 +137,8 @@ typical, 112.2 to 154.3 fast).
 In the top, from the ``clk`` port to each slice's ``clk`` pin, the figures
 are the latest arrivals under the 5% derate, as the flow's route report of
 each corner gives them (``route_slow.rpt``, ``route_typical.rpt`` and
-``route_fast.rpt``) for run ``top_r20``, ``make signoff`` at commit
-``ab9277a``:
+``route_fast.rpt``) for run ``top_r21``, ``make signoff`` at commit
+``d21e7fd``:
 
 =====  =====  =====  =====
 Slice  SS     TT     FF
@@ -178,7 +178,7 @@ allowed). The chip's tree should deliver ``clk`` to the slice pins of the
 block with the skew it has at the block's ``clk`` port, since these
 arrivals already hold the balance across the boundaries.
 
-The route reports give ``clk`` only. ``ring_clk`` on ``top_r20`` was read
+The route reports give ``clk`` only. ``ring_clk`` on ``top_r21`` was read
 with ``make ring-clk-arrival`` (``scripts/ring_clk_arrival.tcl``) in the
 same way (latest arrival under the derate, ``func`` mode, the flow's SPEF
 and the slice's Liberty of the corner). The top's 84 ring registers all sit
@@ -285,22 +285,18 @@ Level  Measured from                VDD     VSS     Share  Run
 =====  ===========================  ======  ======  =====  ===============================
 slice  its M6 supply pins           0.82%   0.80%   1.0%   ``slice_r5``, sign-off of the
                                                            release run
-top    the bumps, to the slice      1.66%   1.95%   2.0%   ``top_r20``, sign-off in
-       pins and the top's cells                            ``make signoff`` at ``ab9277a``
+top    the bumps, to the slice      1.66%   1.95%   2.0%   ``top_r21``, sign-off in
+       pins and the top's cells                            ``make signoff`` at ``d21e7fd``
 sum                                 2.47%   2.76%   3%     ``make check-ir-sum`` on
-                                                           ``top_r20`` at ``ab9277a``
+                                                           ``top_r21`` at ``d21e7fd``
 =====  ===========================  ======  ======  =====  ===============================
 
 The slice's row comes from the release run, the whole ``make signoff`` at
-commit ``f660062``. The top's row and the sum come from ``top_r20``'s
-``make signoff`` at commit ``ab9277a``. On ``top_r17f`` the
-worst nodes of both rails are clock buffers of the east block within 9 um of
-the east edge (VDD 11.9 mV at x = 873.1 um, VSS 13.9 mV at x = 879.4 um). On
-the workload the strip draws 459.2 mW on ``top_r20`` (461.0 mW on ``top_r17f``), 412.2 mW of it in the eight slices
-(51.5 mW each, the slice's own sign-off figure). The solver feeds each site
-as a 1.6 um square of the M9 strap under its bump. In release 1.0 the top
-(``top_r12``) missed its 2.0% on VSS with 2.05%, at clock buffers within 6 um
-of the west edge.
+commit ``f660062``. The top's row and the sum come from ``top_r21``'s
+``make signoff`` at commit ``d21e7fd``. On the workload the strip draws
+459.2 mW on ``top_r21``, 412.2 mW of it in the eight slices (51.5 mW each,
+the slice's own sign-off figure). The solver feeds each site as a 1.6 um
+square of the M9 strap under its bump.
 
 
 Slices in the top
@@ -321,28 +317,27 @@ reserved track empty, supplies included (``make check-reserved`` on
 
 The bus plan fills at most 85% of the reserved tracks (803) and leaves the
 rest for the clock trunks, the resets, ``scan_en`` and the router. On
-``top_r20`` (``make reserved-use`` on its final database) slice 0 is the
+``top_r21`` (``make reserved-use`` on its final database) slice 0 is the
 fullest with 812 tracks (85.9%). Its 798
 bus nets stay within the plan's 803, and its 7 scan and 7 clock and reset
 nets take it past 85%. The bus plan gives the count over every slice. No reserved track carries two nets
 and no net leaves the reserved tracks, so that top keeps to the rules above,
-and its sign-off finds no routing marker and no LVS short. Release 1.0's
-top (``top_r12``) did not: 154 reserved tracks carried two overlapping nets
-and 15 nets left the tracks, each a short in its sign-off.
+and its sign-off finds no routing marker and no LVS short.
 
 A top wire on a reserved track runs 0.064 um from the slice's lane and strap
 tracks on either side. The levels' own sign-off runs extract each level alone
-and leave that coupling out. Flat timing now includes it, because it
+and leave that coupling out. Flat timing includes it, because it
 extracts each level again with the other's shapes beside it
-(``runs/flat_coupling.rst``). ``make flat-timing`` on ``top_r20`` with
-``slice_r5`` (``make signoff`` at ``ab9277a``) ends in FLAT PASS. Setup is
+(``runs/flat_coupling.rst``). ``make flat-timing`` on ``top_r21`` with
+``slice_r5`` (``make signoff`` at ``d21e7fd``) ends in FLAT PASS. Setup is
 met by +5.2 ps at SS in ``func`` mode (``u_tile_mid_0/in_ready`` into slice
 0's tile scale register, through a slice pin), and hold by +3.8 ps at FF
 (``tile_ready[6]`` into the east tile station of slice 6) and +5.2 ps in
 ``shift`` mode. The top's last stage edits the routed top for this check
 (``flow/ege_top/flat_eco.txt``), after which slice 7's AR hop from the
 west block into channel 3|4 meets setup by 36.4 ps at SS and the
-``idx_data`` bits into the index port meet hold by 5.8 ps or more at FF.
+``idx_data`` bits into the index port meet hold by 5.8 ps or more at FF
+(read on ``top_r20``, whose netlist and extraction ``top_r21`` repeats).
 
 
 Ties
@@ -377,11 +372,10 @@ netlists.
 Estimates and open checks
 -------------------------
 
-The top of record is ``top_r20`` (``runs/top_r20.rst``) with ``slice_r5``,
-built by ``make signoff`` on a clean checkout of commit ``ab9277a``, whose
-stages that had not changed came from ``top_r19``'s ``make signoff`` with
-an empty build at commit ``2241031``. Both levels end in SIGNOFF PASS there
-(28 and 29 groups). On ``top_r20`` sign-off reports:
+The top of record is ``top_r21`` (``runs/top_r21.rst``) with ``slice_r5``,
+built by ``make signoff`` on a clean checkout of commit ``d21e7fd``. Both
+levels end in SIGNOFF PASS there (28 and 29 groups). On ``top_r21``
+sign-off reports:
 
 * setup met by +9.0 ps at SS and hold by +6.9 ps at FF, in both modes,
 * no slew or capacitance pin over its limit at SS, TT or FF,
@@ -389,13 +383,9 @@ an empty build at commit ``2241031``. Both levels end in SIGNOFF PASS there
 * no drc violation on the 339 of 1,691 windows that the deck ran on,
 * 1.66% of static drop on VDD and 1.95% on VSS against the top's 2.0%.
 
-Flat timing with the coupling between the levels meets setup by +5.2 ps at
-SS and hold by +3.8 ps at FF in both modes. The boundary skew (27.0 ps at
-SS, 28.1 ps at FF), ``scan_en`` at the shift period, the floorplan of both
-levels, scan flush, the views and their read-back, and the physical checks
-pass in the same run. Release 1.1 (commit ``5ff4084``) rebuilt
-``top_r17f``, which met flat timing but missed the boundary skew with
-62.4 ps at SS. Figures in these notes come from ``top_r20`` and
+Flat timing and the boundary skew (both above), ``scan_en`` at the shift
+period, the floorplan of both levels, scan flush, the views and their
+read-back, and the physical checks pass in the same run. Figures in these notes come from ``top_r21`` and
 ``slice_r5`` unless they name another run.
 
 The following rest on estimates or were not checked:
@@ -416,16 +406,17 @@ The following rest on estimates or were not checked:
   capacitor, so no crosstalk was analysed.
 * ASAP7 has no LVS deck. Sign-off's lvs group traces the GDS's metal and vias
   to the cells' pins and does not look inside ``ege_slice``.
-* The drc group ran the deck on two draws of 339 windows each, which together
-  do not cover the die's 1,691. It leaves 570,241 markers of 19 rules that
-  stock blocks break too unjudged.
+* The drc group ran the deck on 339 of the die's 1,691 windows in
+  ``top_r21``'s sign-off, and it leaves 571,357 markers of 18 rules that
+  stock blocks break too unjudged. The other windows were not checked on
+  this top.
 * The chip's own bump map is not known. The top's drop holds only for sources
   at least as dense as the 50 um grid above.
-* The flow's track assignment on ``top_r17f`` counted 3 to 63 more crossing
-  signals per slice than the routed top carries (825 against 818 over slice
-  0, 537 against 534 over slice 7), and the difference has not been traced.
+* The flow's track assignment counts 3 to 63 more crossing signals per
+  slice than the routed top carries (825 against 818 over slice 0, 537
+  against 534 over slice 7), and the difference has not been traced.
 * Five or six bus crossings per slice, and one of the top's scan returns
   under slice 0, run under the slices in the top's 0.384 um strip along the
-  south edge, all on M2 (``top_r20``, as on ``top_r17f``). They were not planned, and ``make
+  south edge, all on M2 (``top_r21``). They were not planned, and ``make
   reserved-use`` counts them but no check fails on them.
 * Cell counts are estimates.

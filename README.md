@@ -11,51 +11,42 @@ with shared logic at the west end (`ege_top`), built in ASAP7 at 1.125 GHz
 
 <img src="runs/img/slice_route5.png" width="240" alt="routed ege_slice, run slice_r5">
 
-<img src="runs/img/top_route20.png" width="720" alt="routed ege_top, run top_r20">
+<img src="runs/img/top_route20.png" width="720" alt="routed ege_top, runs top_r20 and top_r21">
 
 The pictures are the routed slice of run `slice_r5` (90.72 x 181.44 um): the
 directory banks in the north corners, the staging halves in the south corners,
 and the lanes across the middle on M6; and the routed top of record,
-`top_r20` (881.712 x 182.25 um), whose crossings run over the slices on M6
-between the repeaters in the channels.
+`top_r21` (881.712 x 182.25 um), whose crossings run over the slices on M6
+between the repeaters in the channels. The flow drew the same picture for
+`top_r20`, whose layout `top_r21` repeats.
 
 **Status: signed off. SIGNOFF PASS at both levels, and flat timing with the
 coupling between the levels meets setup and hold at SS and FF in both
-modes.** `make signoff` ran on a clean checkout of commit `ab9277a` in
-2 h 0 min (`runs/top_r20.rst`), and all 16 of its steps pass. Its `build/`
-was a copy of `top_r19`'s, so the stages whose inputs had not changed (the
-slice, `slice_r5`, and the top up to its flavor swaps) were taken from that
-run, a `make signoff` with an empty `build/` at commit `2241031`
-(`runs/top_r19.rst`); every check and both sign-off runs ran in full. No
-run with an empty `build/` was made at `ab9277a`. The top, `top_r20`, is
-`top_r19` with the flat-timing ECO of `flow/ege_top/flat_eco.txt`: a
-stronger gate on slice 7's AR hop from the west block into channel 3|4, and
-a delay cell on 14 `idx_data` bits into the index port. SIGNOFF PASS
-ege_slice with 28 groups and ege_top with 29: setup +9.0 ps at SS, hold
-+6.9 ps at FF, no router marker, no LVS short, no drc violation on the
-windows the deck ran on, no slew pin, 1.66% and 1.95% of drop. Flat timing
-meets setup by +5.2 ps at SS and hold by +3.8 ps at FF (`top_r19`: -8.1 and
--3.7 ps). The clock skew across the slice boundaries is 27.0 ps at SS and
-28.1 ps at FF (`make boundary-skew`, 30 ps allowed), and `scan_en`, the
-floorplan of both placed levels, scan flush, the views, the physical checks,
-four-state, latency and the proofs pass. `signoff/pending` is empty.
-`signoff run --release` was not run on this build. The drc group ran the
-deck on 339 of the die's 1,691 windows, and asap7 has no LVS deck, so lvs
-traced the GDS's metal to the cells' pins.
+modes.** `make signoff` ran on a clean checkout of commit `d21e7fd` in
+4 h 7 min (`runs/top_r21.rst`), and all 16 of its steps pass; the figures are
+in the table below. Its `build/` was a copy of an earlier run's, so the
+stages whose input files had not changed were taken from that build: the
+slice (`slice_r5`) and the top up to its routed database come from the
+`make signoff` with an empty `build/` at commit `2241031`
+(`runs/top_r19.rst`), and the top's ECO stages and every check ran in this
+run. No run with an empty `build/` was made at `d21e7fd`.
+`signoff/pending` is empty. `signoff run --release` was not run on this
+build. The drc group ran the deck on 339 of the die's 1,691 windows, and
+asap7 has no LVS deck, so lvs traced the GDS's metal to the cells' pins.
 
-Release 1.1 (commit `5ff4084`, `runs/release_1_1.rst`) rebuilt `top_r17f`,
-which met flat timing but missed the boundary skew (62.4 ps at SS). Release
-1.0 (commit `f660062`) signed off the slice only.
+Release 1.1 (commit `5ff4084`, `runs/release_1_1.rst`) is an older top,
+`top_r17f`, which misses the boundary skew (62.4 ps at SS). Release 1.0
+(commit `f660062`) signed off the slice only.
 
-The RTL was frozen at commit `450c89d`. One change at the top level has been
-made since, in commit `1d1672e`. The top's stations and table registers load
-through enables instead of clock gates, because the gated registers came up
-to 118 ps late in the clock tree and spread the top's port registers 79.0 ps
-(44.4 ps allowed). The head's table fields also got a register of their own,
-because the table read into the resolve stage missed setup by 24.8 ps at SS.
-No port's cycle timing changed, and the slice's RTL is as frozen.
+The RTL was frozen at commit `450c89d`, and one change at the top level
+was made after it, in commit `1d1672e`: the top's stations and table
+registers load through enables instead of clock gates, which kept the
+top's port registers within the clock window, and the head's table fields
+have a register of their own, which met the table read's setup into the
+resolve stage. No port's cycle timing changed, and the slice's RTL is as
+frozen.
 
-Open and weak points on `top_r20`:
+Open and weak points on `top_r21`:
 
 - Flat margins are small: +5.2 ps of setup at SS (`u_tile_mid_0/in_ready`
   into slice 0's tile scale register) and +3.8 ps of hold at FF
@@ -65,30 +56,28 @@ Open and weak points on `top_r20`:
   then be chosen again from `make flat-timing`.
 - The clock trim takes buffers of any threshold voltage, and two of its six
   cells are SLVT.
-- Global routing still starts with 11,719 overflow (M6 7,734, M5 2,434; `top_r17f`: 11,851),
-  not zero; the detailed router clears it in its own passes. Probes of
+- Global routing starts with 11,719 overflow (M6 7,734, M5 2,434), not
+  zero; the detailed router clears it in its own passes. Probes of
   the global route alone (`make top-grt-probe`, `runs/top_grt_probe.rst`)
   put the M6 overflow inside the channels, where the channels' own M6
   adjustment of 0.60 causes most of it (total 8,401 with none), and in the
   gcell column astride each slice's west edge, whose cause is not proved.
   No detailed route has been run on a lower adjustment.
 - `flow/scripts/top_spine_fix.tcl` routes a clock spine net that changes M6
-  tracks over a slice again in one row. The top of record does not need it
-  (on `top_r20` it found no such net), so it stays in the tree outside the
-  build and CI; it runs as a step of `make top-eco` at commit `04544a5`.
+  tracks over a slice again in one row. The top of record has no such net,
+  so the script stays in the tree outside the build and CI; it runs as a
+  step of `make top-eco` at commit `04544a5`.
 - The stages' stamps name the previous stamp by its full path, so a
   checkout at another path rebuilds every stage, and slice placement also
   reruns when `flow/scripts/scan_stitch.tcl` is newer than its stamp. Both
   only cause extra rebuilds.
-- Memory: the ECO's third round, routed against the kept wires as ordinary
-  nets, peaked at 40.3 GB at 12 threads in its guides-tiles passes (the
-  top's own detailed route: 26.9 GB), so nothing large may run beside it on
-  this 48 GB machine. Its first trial, on `top_r14i`'s first round, stopped
-  at DRT-1231 (a kept net's pin without an access point); the route step
-  now retries with that net's wire taken off, and on `top_r17` none stopped
-  it.
+- Memory: the slew ECO's third round, routed against the kept wires as
+  ordinary nets, peaked at 44.5 GB at 12 threads (`top_r21`), so nothing
+  large may run beside it on a 48 GB machine. Where the
+  router stops at DRT-1231 (a kept net's pin without an access point), the
+  route step takes that net's wire off and tries again.
 - Reserved tracks over slice 0 are 85.9% used (812 of 945, bus nets 798,
-  `make reserved-use` on `top_r20`), above the bus plan's 85% once scan,
+  `make reserved-use` on `top_r21`), above the bus plan's 85% once scan,
   clock and reset nets are counted; no track is shared and no net leaves
   them.
 - One mutant survives the top's mutants group: `clk` inverted at the clock
@@ -97,48 +86,37 @@ Open and weak points on `top_r20`:
   outputs do not change with it while `scan_en` is low and its inputs come
   from registers on `clk`, and checks that the slice drives them so. It
   shows only with `scan_en` high (`make formal-rowq-test`), when the scan
-  flops shift, so no bench run can catch it (design review M1). The slice's
-  own run left four survivors in the directory cache's replacement logic
-  (`rtl/ege_lookup_tags.sv`), which change only which directory lines are
-  fetched again. The bench's misses run now counts the fills of every line
-  through a fixed order of lookups in every set (checks `lru_victim` and
-  `failed_fill_victim`), and the slice's mutants group catches all four: 30
-  of 30 and 20 of 20, up from 28 and 18 (`signoff --only mutants` at
-  `add8766`, design review M2).
+  flops shift, so no bench run can catch it (design review M1).
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at. The runs are
-recorded in `runs/`. The figures of `top_r20` are those of `make signoff`
-on a clean checkout of `ab9277a` (`runs/top_r20.rst`), with the stages
-that did not change taken from `top_r19`'s `make signoff` at `2241031`
-(`runs/top_r19.rst`); those of
-`top_r17f`, release 1.1's `make signoff` at `5ff4084`
-(`runs/release_1_1.rst`); those
-of `top_r12`, release 1.0's `make signoff` at `f660062`; the bench,
-coverage and mutant figures those of CI and of the whole sign-off runs.
+recorded in `runs/`. The figures of `top_r21` are those of `make signoff`
+on a clean checkout of `d21e7fd` (`runs/top_r21.rst`); those of `slice_r5`
+come from its sign-off at `bda52c6`, and the bench, coverage and mutant
+figures from CI and the whole sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +4.6 ps setup at SS (output path; +33.3 ps inside), +3.7 ps hold at FF, both modes met | `slice_r5`, sign-off at `bda52c6` |
-| Core clock, top | 888 ps | +9.0 ps setup at SS, +6.9 ps hold at FF, both modes (`top_r19` the same; `top_r17f`: +14.2 and +6.1 ps; `top_r14l`: +10.1 and +9.3 ps; `top_r14` before the ECO and the flavor swaps: -67.7 and -0.8 ps; `top_r12`, release 1.0: -115.4 and +5.3 ps) | `top_r20` sign-off in `make signoff` at `ab9277a` |
-| Registers across a slice boundary | within 30 ps | 27.0 ps at SS and 28.1 ps at FF between registers that a path through a slice port joins, from the slices' `clk` pins at 437.1 to 471.8 ps (SS) (`top_r17f`: 62.4 and 51.2 ps, missed) | `make boundary-skew` on `top_r20` in `make signoff` at `ab9277a` |
+| Core clock, top | 888 ps | +9.0 ps setup at SS, +6.9 ps hold at FF, both modes | `top_r21` sign-off in `make signoff` at `d21e7fd` |
+| Registers across a slice boundary | within 30 ps | 27.0 ps at SS and 28.1 ps at FF between registers that a path through a slice port joins, from the slices' `clk` pins at 437.1 to 471.8 ps (SS) | `make boundary-skew` on `top_r21` in `make signoff` at `d21e7fd` |
 | Ring clock | 5 ns, asynchronous | met in the slice | `slice_r5` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
 | Read latency at full rate, 16 outstanding fetches | requirement: under about 64 cycles (estimate); specification: 56 cycles at the slice pins, which is 54 at AXI ports 0 to 3 and 52 at ports 4 to 7, from the AR handshake to the first R beat (section Outstanding fetches and staging cover) | 52 cycles, the largest fixed latency on all eight ports that keeps full rate; the 54 of ports 0 to 3 is derived, not measured apart | bench `+test=latency` |
 | Slice cells | about 24,000 (estimate) | 42,143 placed after routing (36,801 at synthesis) | `slice_r5` |
-| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 62,083 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r20`, `make check-slvt` |
+| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 62,083 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r21`, `make check-slvt` |
 | Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.3% | `make check-util` (`slice_r5`) |
-| SLVT share | at most 35% of cells | 17.4% (slice), 24.7% (top, 15,343 of 62,083), 18.5% overall | `make check-slvt` (`slice_r5`, `top_r20`) |
-| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r20`) |
+| SLVT share | at most 35% of cells | 17.4% (slice), 24.7% (top, 15,343 of 62,083), 18.5% overall | `make check-slvt` (`slice_r5`, `top_r21`) |
+| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r21`) |
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
 | Reserved M6 tracks | empty in the routed slice, supplies included | 0 of 8,890 M6 shapes too close | `make check-reserved` (`slice_r5`) |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.66% VDD and 1.95% VSS; sums 2.47% and 2.76% | `slice_r5` sign-off, `top_r20` sign-off, `make check-ir-sum` |
-| Flat timing, both modes | met with extracted parasitics | met: +5.2 ps setup at SS and +3.8 ps hold at FF, +5.2 ps hold in shift, with the coupling between the levels (`top_r19`: -8.1 and -3.7 ps, missed; `top_r17f`: +7.2 and +3.7 ps) | `make flat-timing` on `top_r20` in `make signoff` at `ab9277a` |
-| `scan_en` at the shift period | half the period, both levels | met: slice +2,765.8 ps setup and +26.7 ps hold, top +295.9 and +43.6 ps, flat +124.0 and +33.0 ps (worst of SS and FF) | `make scan-en-timing` on `top_r20` |
-| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r20`) |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.66% VDD and 1.95% VSS; sums 2.47% and 2.76% | `slice_r5` sign-off, `top_r21` sign-off, `make check-ir-sum` |
+| Flat timing, both modes | met with extracted parasitics | met: +5.2 ps setup at SS and +3.8 ps hold at FF, +5.2 ps hold in shift, with the coupling between the levels | `make flat-timing` on `top_r21` in `make signoff` at `d21e7fd` |
+| `scan_en` at the shift period | half the period, both levels | met: slice +2,765.8 ps setup and +26.7 ps hold, top +295.9 and +43.6 ps, flat +124.0 and +33.0 ps (worst of SS and FF) | `make scan-en-timing` on `top_r21` |
+| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r21`) |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r20` sign-off; the slice's `signoff --only mutants` at `add8766` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r21` sign-off; the slice's `signoff --only mutants` at `add8766` |
 
 ## Using it
 
