@@ -373,8 +373,12 @@ Estimates and open checks
 -------------------------
 
 The top of record is ``top_r21`` (``runs/top_r21.rst``) with ``slice_r5``,
-built by ``make signoff`` on a clean checkout of commit ``d21e7fd``. Both
-levels end in SIGNOFF PASS there (28 and 29 groups). On ``top_r21``
+built by ``make signoff`` on a clean checkout of commit ``d21e7fd`` whose
+``build/`` held the slice and the top up to its routed database from the
+``make signoff`` with an empty ``build/`` at commit ``2241031``. The design
+is not signed off until one ``make signoff`` with an empty ``build/`` passes
+at one commit. Both levels end in SIGNOFF PASS on ``top_r21`` (28 and 29
+groups). On ``top_r21``
 sign-off reports:
 
 * setup met by +9.0 ps at SS and hold by +6.9 ps at FF, in both modes,

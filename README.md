@@ -20,19 +20,22 @@ and the lanes across the middle on M6; and the routed top of record,
 between the repeaters in the channels. The flow drew the same picture for
 `top_r20`, whose layout `top_r21` repeats.
 
-**Status: signed off. SIGNOFF PASS at both levels, and flat timing with the
-coupling between the levels meets setup and hold at SS and FF in both
-modes.** `make signoff` ran on a clean checkout of commit `d21e7fd` in
-4 h 7 min (`runs/top_r21.rst`), and all 16 of its steps pass; the figures are
-in the table below. Its `build/` was a copy of an earlier run's, so the
-stages whose input files had not changed were taken from that build: the
-slice (`slice_r5`) and the top up to its routed database come from the
-`make signoff` with an empty `build/` at commit `2241031`
-(`runs/top_r19.rst`), and the top's ECO stages and every check ran in this
-run. No run with an empty `build/` was made at `d21e7fd`.
-`signoff/pending` is empty. `signoff run --release` was not run on this
-build. The drc group ran the deck on 339 of the die's 1,691 windows, and
-asap7 has no LVS deck, so lvs traced the GDS's metal to the cells' pins.
+**Status: not signed off.** No single `make signoff` has taken a clean
+checkout with an empty `build/` through both levels, the ECOs and every
+check at the commit whose layout is described here. The last layout that
+finished is `top_r21`: `make signoff` on a clean checkout of commit
+`d21e7fd` (4 h 7 min, `runs/top_r21.rst`), in which all 16 steps pass
+(SIGNOFF PASS at both levels, and flat timing with the coupling between the
+levels meets setup and hold at SS and FF in both modes). Its `build/` was a
+copy of an earlier run's, so the stages whose input files had not changed
+were taken from that build: the slice (`slice_r5`) and the top up to its
+routed database come from the `make signoff` with an empty `build/` at
+commit `2241031` (`runs/top_r19.rst`), and only the top's ECO stages and
+the checks ran at `d21e7fd`. No input of the build has changed since
+`d21e7fd`. `signoff/pending` is empty. `signoff run --release` was not run
+on this build. The drc group ran the deck on 339 of the die's 1,691
+windows, and asap7 has no LVS deck, so lvs traced the GDS's metal to the
+cells' pins.
 
 Release 1.1 (commit `5ff4084`, `runs/release_1_1.rst`) is an older top,
 `top_r17f`, which misses the boundary skew (62.4 ps at SS). Release 1.0
