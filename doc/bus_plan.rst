@@ -148,7 +148,7 @@ channel it crosses and in the area at each end of each crossing, so every top
 wire over a slice runs between two repeaters and no unbuffered top segment is
 longer than one slice pitch (102.384 um). A signal that moves between a lane
 and a reserved track does so in a channel, through that channel's repeater.
-The routed top of record, run ``top_r21``, has 7,216 repeaters, each a
+The routed top of record, run ``top_r22``, has 7,216 repeaters, each a
 BUFx8, which takes 48 to 65 ps for a slice hop at SS routed (run
 ``top_r14``, commit ``0d2f705``). Each wire between two repeaters keeps to
 its track's gcell row in detailed routing: the router's guides of a wire
@@ -178,8 +178,8 @@ what it carries. A clock or reset net leads back through buffers to
 ``clk``, ``ring_clk``, one of the two resets or ``scan_en``, and a scan net
 is one of the top's own chains on its way back west, which leads forward to
 a single scan input. Every other net is a bus net. The table is its run on
-the final database of the top of record, run ``top_r21``
-(``runs/top_r21.rst``, ``make signoff`` at commit ``d21e7fd``). Overlaps
+the final database of the top of record, run ``top_r22``
+(``runs/top_r22.rst``, ``make signoff`` at commit ``4a006ba``). Overlaps
 count the tracks on which two nets overlap over the slice, each a short,
 and leaving counts the nets that leave the reserved tracks there.
 
@@ -215,7 +215,7 @@ the ``ring_clk`` tree crosses slices 0 to 4 on two nets. Slice 7 sees only
 
 The flow's own assignment reports 825, 834, 787, 740, 690, 640, 593 and
 537 signals over slices 0 to 7 (counted over the top's 950 tracks before
-global placement, message FLW-0990, in the build of ``top_r21``). That is
+global placement, message FLW-0990, in the build of ``top_r22``). That is
 3 to 63 more than the routed top carries across each slice, counting every
 net in the table and the strip, and the difference has not been traced.
 
@@ -331,11 +331,11 @@ crosses slices 1 to 4 with a repeater in each channel, about 410 um. Such a
 hop gets 360 ps, the same as the top's AXI ports, for the station's clock to
 output or setup time, the repeaters, the M6 wire and 30 ps of skew, and the
 slice keeps 501 ps. The top times these hops against the slice's timing
-views. On ``top_r21`` every hop to or from a slice pin, and every hop
+views. On ``top_r22`` every hop to or from a slice pin, and every hop
 between two stations of the top that crosses slices, closes at sign-off,
 where the whole top meets setup by 9.0 ps at SS and hold by 6.9 ps at FF,
 and in flat timing with the coupling between the levels (+5.2 ps setup at
-SS and +3.8 ps hold at FF, ``make signoff`` at commit ``d21e7fd``).
+SS and +3.8 ps hold at FF, ``make signoff`` at commit ``4a006ba``).
 
 A lane has no register. Its input and output budgets of 380 ps leave
 888 - 27 - 380 - 380 = 101 ps from pin to pin for the two lane buffers and

@@ -137,8 +137,8 @@ typical, 112.2 to 154.3 fast).
 In the top, from the ``clk`` port to each slice's ``clk`` pin, the figures
 are the latest arrivals under the 5% derate, as the flow's route report of
 each corner gives them (``route_slow.rpt``, ``route_typical.rpt`` and
-``route_fast.rpt``) for run ``top_r21``, ``make signoff`` at commit
-``d21e7fd``:
+``route_fast.rpt``) for run ``top_r22``, ``make signoff`` at commit
+``4a006ba``:
 
 =====  =====  =====  =====
 Slice  SS     TT     FF
@@ -165,7 +165,7 @@ Slice  slice's registers     top's registers beside
 0      620.9 to 693.7        677.2 to 700.0
 1      623.7 to 696.5        \-
 2      627.1 to 699.9        \-
-3      638.6 to 711.3        712.6 to 722.8
+3      638.6 to 711.3        712.6 to 722.7
 4      655.6 to 728.4        708.1 to 723.3
 5      650.1 to 722.9        708.1 to 723.3
 6      636.8 to 709.5        \-
@@ -178,7 +178,7 @@ allowed). The chip's tree should deliver ``clk`` to the slice pins of the
 block with the skew it has at the block's ``clk`` port, since these
 arrivals already hold the balance across the boundaries.
 
-The route reports give ``clk`` only. ``ring_clk`` on ``top_r21`` was read
+The route reports give ``clk`` only. ``ring_clk`` on ``top_r22`` was read
 with ``make ring-clk-arrival`` (``scripts/ring_clk_arrival.tcl``) in the
 same way (latest arrival under the derate, ``func`` mode, the flow's SPEF
 and the slice's Liberty of the corner). The top's 84 ring registers all sit
@@ -285,16 +285,16 @@ Level  Measured from                VDD     VSS     Share  Run
 =====  ===========================  ======  ======  =====  ===============================
 slice  its M6 supply pins           0.82%   0.80%   1.0%   ``slice_r5``, sign-off of the
                                                            release run
-top    the bumps, to the slice      1.66%   1.95%   2.0%   ``top_r21``, sign-off in
-       pins and the top's cells                            ``make signoff`` at ``d21e7fd``
+top    the bumps, to the slice      1.66%   1.95%   2.0%   ``top_r22``, sign-off in
+       pins and the top's cells                            ``make signoff`` at ``4a006ba``
 sum                                 2.47%   2.76%   3%     ``make check-ir-sum`` on
-                                                           ``top_r21`` at ``d21e7fd``
+                                                           ``top_r22`` at ``4a006ba``
 =====  ===========================  ======  ======  =====  ===============================
 
 The slice's row comes from the release run, the whole ``make signoff`` at
-commit ``f660062``. The top's row and the sum come from ``top_r21``'s
-``make signoff`` at commit ``d21e7fd``. On the workload the strip draws
-459.2 mW on ``top_r21``, 412.2 mW of it in the eight slices (51.5 mW each,
+commit ``f660062``. The top's row and the sum come from ``top_r22``'s
+``make signoff`` at commit ``4a006ba``. On the workload the strip draws
+459.2 mW on ``top_r22``, 412.2 mW of it in the eight slices (51.5 mW each,
 the slice's own sign-off figure). The solver feeds each site as a 1.6 um
 square of the M9 strap under its bump.
 
@@ -317,7 +317,7 @@ reserved track empty, supplies included (``make check-reserved`` on
 
 The bus plan fills at most 85% of the reserved tracks (803) and leaves the
 rest for the clock trunks, the resets, ``scan_en`` and the router. On
-``top_r21`` (``make reserved-use`` on its final database) slice 0 is the
+``top_r22`` (``make reserved-use`` on its final database) slice 0 is the
 fullest with 812 tracks (85.9%). Its 798
 bus nets stay within the plan's 803, and its 7 scan and 7 clock and reset
 nets take it past 85%. The bus plan gives the count over every slice. No reserved track carries two nets
@@ -328,8 +328,8 @@ A top wire on a reserved track runs 0.064 um from the slice's lane and strap
 tracks on either side. The levels' own sign-off runs extract each level alone
 and leave that coupling out. Flat timing includes it, because it
 extracts each level again with the other's shapes beside it
-(``runs/flat_coupling.rst``). ``make flat-timing`` on ``top_r21`` with
-``slice_r5`` (``make signoff`` at ``d21e7fd``) ends in FLAT PASS. Setup is
+(``runs/flat_coupling.rst``). ``make flat-timing`` on ``top_r22`` with
+``slice_r5`` (``make signoff`` at ``4a006ba``) ends in FLAT PASS. Setup is
 met by +5.2 ps at SS in ``func`` mode (``u_tile_mid_0/in_ready`` into slice
 0's tile scale register, through a slice pin), and hold by +3.8 ps at FF
 (``tile_ready[6]`` into the east tile station of slice 6) and +5.2 ps in
@@ -337,7 +337,8 @@ met by +5.2 ps at SS in ``func`` mode (``u_tile_mid_0/in_ready`` into slice
 (``flow/ege_top/flat_eco.txt``), after which slice 7's AR hop from the
 west block into channel 3|4 meets setup by 36.4 ps at SS and the
 ``idx_data`` bits into the index port meet hold by 5.8 ps or more at FF
-(read on ``top_r20``, whose netlist and extraction ``top_r21`` repeats).
+(read on ``top_r20``, whose layout picture and flat-timing figures
+``top_r22`` repeats).
 
 
 Ties
@@ -372,13 +373,10 @@ netlists.
 Estimates and open checks
 -------------------------
 
-The top of record is ``top_r21`` (``runs/top_r21.rst``) with ``slice_r5``,
-built by ``make signoff`` on a clean checkout of commit ``d21e7fd`` whose
-``build/`` held the slice and the top up to its routed database from the
-``make signoff`` with an empty ``build/`` at commit ``2241031``. The design
-is not signed off until one ``make signoff`` with an empty ``build/`` passes
-at one commit. Both levels end in SIGNOFF PASS on ``top_r21`` (28 and 29
-groups). On ``top_r21``
+The top of record is ``top_r22`` (``runs/top_r22.rst``) with ``slice_r5``,
+built by ``make signoff`` with an empty ``build/`` on a clean checkout of
+commit ``4a006ba``. Both levels end in SIGNOFF PASS there (28 and 29
+groups). On ``top_r22``
 sign-off reports:
 
 * setup met by +9.0 ps at SS and hold by +6.9 ps at FF, in both modes,
@@ -389,7 +387,7 @@ sign-off reports:
 
 Flat timing and the boundary skew (both above), ``scan_en`` at the shift
 period, the floorplan of both levels, scan flush, the views and their
-read-back, and the physical checks pass in the same run. Figures in these notes come from ``top_r21`` and
+read-back, and the physical checks pass in the same run. Figures in these notes come from ``top_r22`` and
 ``slice_r5`` unless they name another run.
 
 The following rest on estimates or were not checked:
@@ -411,7 +409,7 @@ The following rest on estimates or were not checked:
 * ASAP7 has no LVS deck. Sign-off's lvs group traces the GDS's metal and vias
   to the cells' pins and does not look inside ``ege_slice``.
 * The drc group ran the deck on 339 of the die's 1,691 windows in
-  ``top_r21``'s sign-off, and it leaves 571,357 markers of 18 rules that
+  ``top_r22``'s sign-off, and it leaves 571,357 markers of 18 rules that
   stock blocks break too unjudged. The other windows were not checked on
   this top.
 * The chip's own bump map is not known. The top's drop holds only for sources
@@ -421,6 +419,6 @@ The following rest on estimates or were not checked:
   against 534 over slice 7), and the difference has not been traced.
 * Five or six bus crossings per slice, and one of the top's scan returns
   under slice 0, run under the slices in the top's 0.384 um strip along the
-  south edge, all on M2 (``top_r21``). They were not planned, and ``make
+  south edge, all on M2 (``top_r22``). They were not planned, and ``make
   reserved-use`` counts them but no check fails on them.
 * Cell counts are estimates.

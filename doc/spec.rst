@@ -537,8 +537,8 @@ flop. One repeater per top M6 wire in every channel that it crosses,
 outside its own station channel, adds about 4,400 cells with the lane
 assignment of the bus plan. That makes about 30,200 against the ceiling of
 32,000 and leaves about 1,800 for the clock tree, hold buffers, port buffers
-and repair. The routed top of record, run ``top_r21`` (commit
-``d21e7fd``), has 7,216 repeaters. That is
+and repair. The routed top of record, run ``top_r22`` (commit
+``4a006ba``), has 7,216 repeaters. That is
 more than estimated, because every crossing also has a repeater in the
 area at each of its ends, so that its wire over the slice runs between two
 fixed repeaters on its track.
@@ -912,7 +912,7 @@ The SRAM power is estimated at 4 mW per 256x64 and 3 mW per 128x64, which is
 14 mW per slice and 112 mW over the eight slices. In the top's IR run each
 slice instance draws the power of the slice's own sign-off run, SRAMs
 included, which the ``signoff`` command takes by default for a hardened block.
-In the sign-off of ``top_r21``, the top of record (commit ``d21e7fd``),
+In the sign-off of ``top_r22``, the top of record (commit ``4a006ba``),
 that was 51.5 mW a slice, 412.2 mW of the 459.2 mW that the top's grid
 carries.
 

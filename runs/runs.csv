@@ -56,3 +56,5 @@ top_r20,ege_top,"make signoff on a clean clone of ab9277a (2 h 0 min, 16 steps p
 flat_timing_r20,ege_top,"make flat-timing in make signoff at ab9277a on top_r20 with slice_r5 (coupled extractions): FLAT PASS, setup +5.2 ps SS func (u_tile_mid_0 into slice 0), hold +3.8 ps FF func (tile_ready[6] into u_tile_east_6), +5.2 ps FF shift; top_r19: -8.1 and -3.7 ps",5.2,0.0,3.8,,,,,top_r20.rst
 top_r21,ege_top,"make signoff on a clean clone of d21e7fd (4 h 7 min, 16 steps passed) with top_r20's build at the same path: the spine fix out of make top-eco, the slew ECO and the flat-timing ECO run again in full and repeat top_r20 (same round databases, edit lists, swaps, final netlist, DEF and SPEF); SIGNOFF PASS ege_top with 29 groups and ege_slice with 28; FLAT PASS +5.2 ps setup SS, +3.8 ps hold FF; boundary skew PASS 27.0/28.1 ps",9.0,0.0,6.9,11719,0,8936.27,62083,top_r21.rst
 flat_timing_r21,ege_top,"make flat-timing in make signoff at d21e7fd on top_r21 with slice_r5 (coupled extractions): FLAT PASS, setup +5.2 ps SS func (u_tile_mid_0 into slice 0), hold +3.8 ps FF func (tile_ready[6] into u_tile_east_6), +5.2 ps FF shift; the same log as top_r20's",5.2,0.0,3.8,,,,,top_r21.rst
+top_r22,ege_top,"make signoff with an empty build/ on a clean clone of 4a006ba (6 h 29 min, 16 steps passed): both levels from the RTL to GDS with the slew ECO and the flat-timing ECO, repeating top_r21 where compared; SIGNOFF PASS ege_top with 29 groups and ege_slice with 28; FLAT PASS +5.2 ps setup SS, +3.8 ps hold FF; boundary skew PASS 27.0/28.1 ps",9.0,0.0,6.9,11719,0,8936.27,62083,top_r22.rst
+flat_timing_r22,ege_top,"make flat-timing in make signoff at 4a006ba on top_r22 with the slice it built (coupled extractions): FLAT PASS, setup +5.2 ps SS func, hold +3.8 ps FF func, +5.2 ps FF shift",5.2,0.0,3.8,,,,,top_r22.rst

@@ -11,31 +11,25 @@ with shared logic at the west end (`ege_top`), built in ASAP7 at 1.125 GHz
 
 <img src="runs/img/slice_route5.png" width="240" alt="routed ege_slice, run slice_r5">
 
-<img src="runs/img/top_route20.png" width="720" alt="routed ege_top, runs top_r20 and top_r21">
+<img src="runs/img/top_route20.png" width="720" alt="routed ege_top, runs top_r20 and top_r22">
 
 The pictures are the routed slice of run `slice_r5` (90.72 x 181.44 um): the
 directory banks in the north corners, the staging halves in the south corners,
 and the lanes across the middle on M6; and the routed top of record,
-`top_r21` (881.712 x 182.25 um), whose crossings run over the slices on M6
+`top_r22` (881.712 x 182.25 um), whose crossings run over the slices on M6
 between the repeaters in the channels. The flow drew the same picture for
-`top_r20`, whose layout `top_r21` repeats.
+`top_r20`.
 
-**Status: not signed off.** No single `make signoff` has taken a clean
-checkout with an empty `build/` through both levels, the ECOs and every
-check at the commit whose layout is described here. The last layout that
-finished is `top_r21`: `make signoff` on a clean checkout of commit
-`d21e7fd` (4 h 7 min, `runs/top_r21.rst`), in which all 16 steps pass
-(SIGNOFF PASS at both levels, and flat timing with the coupling between the
-levels meets setup and hold at SS and FF in both modes). Its `build/` was a
-copy of an earlier run's, so the stages whose input files had not changed
-were taken from that build: the slice (`slice_r5`) and the top up to its
-routed database come from the `make signoff` with an empty `build/` at
-commit `2241031` (`runs/top_r19.rst`), and only the top's ECO stages and
-the checks ran at `d21e7fd`. No input of the build has changed since
-`d21e7fd`. `signoff/pending` is empty. `signoff run --release` was not run
-on this build. The drc group ran the deck on 339 of the die's 1,691
-windows, and asap7 has no LVS deck, so lvs traced the GDS's metal to the
-cells' pins.
+**Status: signed off. SIGNOFF PASS at both levels, and flat timing with the
+coupling between the levels meets setup and hold at SS and FF in both
+modes.** `make signoff` ran on a clean checkout of commit `4a006ba` with an
+empty `build/` in 6 h 29 min (`runs/top_r22.rst`): it built the slice and the
+top from the RTL to GDS, ECOs included, and all 16 of its steps pass; the
+figures are in the table below. The commits after `4a006ba` change
+documents only. `signoff/pending` is empty. `signoff run --release` was
+not run on this build. The drc group ran the deck on 339 of the die's
+1,691 windows, and asap7 has no LVS deck, so lvs traced the GDS's metal to
+the cells' pins.
 
 Release 1.1 (commit `5ff4084`, `runs/release_1_1.rst`) is an older top,
 `top_r17f`, which misses the boundary skew (62.4 ps at SS). Release 1.0
@@ -49,7 +43,7 @@ have a register of their own, which met the table read's setup into the
 resolve stage. No port's cycle timing changed, and the slice's RTL is as
 frozen.
 
-Open and weak points on `top_r21`:
+Open and weak points on `top_r22`:
 
 - Flat margins are small: +5.2 ps of setup at SS (`u_tile_mid_0/in_ready`
   into slice 0's tile scale register) and +3.8 ps of hold at FF
@@ -75,12 +69,12 @@ Open and weak points on `top_r21`:
   reruns when `flow/scripts/scan_stitch.tcl` is newer than its stamp. Both
   only cause extra rebuilds.
 - Memory: the slew ECO's third round, routed against the kept wires as
-  ordinary nets, peaked at 44.5 GB at 12 threads (`top_r21`), so nothing
+  ordinary nets, peaked at 43.9 GB at 12 threads (`top_r22`), so nothing
   large may run beside it on a 48 GB machine. Where the
   router stops at DRT-1231 (a kept net's pin without an access point), the
   route step takes that net's wire off and tries again.
 - Reserved tracks over slice 0 are 85.9% used (812 of 945, bus nets 798,
-  `make reserved-use` on `top_r21`), above the bus plan's 85% once scan,
+  `make reserved-use` on `top_r22`), above the bus plan's 85% once scan,
   clock and reset nets are counted; no track is shared and no net leaves
   them.
 - One mutant survives the top's mutants group: `clk` inverted at the clock
@@ -94,32 +88,34 @@ Open and weak points on `top_r21`:
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at. The runs are
-recorded in `runs/`. The figures of `top_r21` are those of `make signoff`
-on a clean checkout of `d21e7fd` (`runs/top_r21.rst`); those of `slice_r5`
-come from its sign-off at `bda52c6`, and the bench, coverage and mutant
-figures from CI and the whole sign-off runs.
+recorded in `runs/`. The figures of `top_r22` are those of `make signoff`
+with an empty `build/` on a clean checkout of `4a006ba`
+(`runs/top_r22.rst`); those of `slice_r5` come from its sign-off at
+`bda52c6`, and the slice that `top_r22`'s run built signs off with the same
+figures; the bench, coverage and mutant figures come from CI and the whole
+sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 888 ps at SS, 0.63 V, 100 C, 27 ps uncertainty | +4.6 ps setup at SS (output path; +33.3 ps inside), +3.7 ps hold at FF, both modes met | `slice_r5`, sign-off at `bda52c6` |
-| Core clock, top | 888 ps | +9.0 ps setup at SS, +6.9 ps hold at FF, both modes | `top_r21` sign-off in `make signoff` at `d21e7fd` |
-| Registers across a slice boundary | within 30 ps | 27.0 ps at SS and 28.1 ps at FF between registers that a path through a slice port joins, from the slices' `clk` pins at 437.1 to 471.8 ps (SS) | `make boundary-skew` on `top_r21` in `make signoff` at `d21e7fd` |
+| Core clock, top | 888 ps | +9.0 ps setup at SS, +6.9 ps hold at FF, both modes | `top_r22` sign-off in `make signoff` at `4a006ba` |
+| Registers across a slice boundary | within 30 ps | 27.0 ps at SS and 28.1 ps at FF between registers that a path through a slice port joins, from the slices' `clk` pins at 437.1 to 471.8 ps (SS) | `make boundary-skew` on `top_r22` in `make signoff` at `4a006ba` |
 | Ring clock | 5 ns, asynchronous | met in the slice | `slice_r5` |
 | Throughput | at least 2,000 rows per 1,000 cycles | 2,000 | bench `+test=workload` |
 | Read latency at full rate, 16 outstanding fetches | requirement: under about 64 cycles (estimate); specification: 56 cycles at the slice pins, which is 54 at AXI ports 0 to 3 and 52 at ports 4 to 7, from the AR handshake to the first R beat (section Outstanding fetches and staging cover) | 52 cycles, the largest fixed latency on all eight ports that keeps full rate; the 54 of ports 0 to 3 is derived, not measured apart | bench `+test=latency` |
 | Slice cells | about 24,000 (estimate) | 42,143 placed after routing (36,801 at synthesis) | `slice_r5` |
-| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 62,083 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r21`, `make check-slvt` |
+| Top cells | about 16,000 (estimate) | 42,965 at synthesis (37,563 buffers and ties aside), 62,083 after routing with the repeaters and hold cells (fillers, decaps and taps aside) | `top_r22`, `make check-slvt` |
 | Slice outline | 1:2, 46% starting utilization | 90.72 x 181.44 um, 46.3% | `make check-util` (`slice_r5`) |
-| SLVT share | at most 35% of cells | 17.4% (slice), 24.7% (top, 15,343 of 62,083), 18.5% overall | `make check-slvt` (`slice_r5`, `top_r21`) |
-| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r21`) |
+| SLVT share | at most 35% of cells | 17.4% (slice), 24.7% (top, 15,343 of 62,083), 18.5% overall | `make check-slvt` (`slice_r5`, `top_r22`) |
+| Channel width | at most 12 um | 11.664 um | `make check-channels` (`top_r22`) |
 | Latency per slice | at most 4 cycles each way, equal sums | R 1 or 2, tile 2 or 1, sum 3 for every slice | `make latency` |
 | Reserved M6 tracks | empty in the routed slice, supplies included | 0 of 8,890 M6 shapes too close | `make check-reserved` (`slice_r5`) |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.66% VDD and 1.95% VSS; sums 2.47% and 2.76% | `slice_r5` sign-off, `top_r21` sign-off, `make check-ir-sum` |
-| Flat timing, both modes | met with extracted parasitics | met: +5.2 ps setup at SS and +3.8 ps hold at FF, +5.2 ps hold in shift, with the coupling between the levels | `make flat-timing` on `top_r21` in `make signoff` at `d21e7fd` |
-| `scan_en` at the shift period | half the period, both levels | met: slice +2,765.8 ps setup and +26.7 ps hold, top +295.9 and +43.6 ps, flat +124.0 and +33.0 ps (worst of SS and FF) | `make scan-en-timing` on `top_r21` |
-| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r21`) |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.82% VDD and 0.80% VSS; top 1.66% VDD and 1.95% VSS; sums 2.47% and 2.76% | `slice_r5` sign-off, `top_r22` sign-off, `make check-ir-sum` |
+| Flat timing, both modes | met with extracted parasitics | met: +5.2 ps setup at SS and +3.8 ps hold at FF, +5.2 ps hold in shift, with the coupling between the levels | `make flat-timing` on `top_r22` in `make signoff` at `4a006ba` |
+| `scan_en` at the shift period | half the period, both levels | met: slice +2,765.8 ps setup and +26.7 ps hold, top +295.9 and +43.6 ps, flat +124.0 and +33.0 ps (worst of SS and FF) | `make scan-en-timing` on `top_r22` |
+| Scan | every chain flushes | 8 chains of 47 to 1,014 flops (slice) and 454 to 9,451 (top, through the slices and back west) | `make scan-flush` (`slice_r5`, `top_r22`) |
 | Bench coverage | 90% of lines and branches | 100% and 100% (both levels) | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r21` sign-off; the slice's `signoff --only mutants` at `add8766` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (the survivor, a clock inversion at a row-queue entry, is proved unobservable with `scan_en` low by `make formal-rowq`); slice 30 of 30 and 20 of 20 | `top_r22` sign-off; the slice's `signoff --only mutants` at `add8766` |
 
 ## Using it
 
